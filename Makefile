@@ -177,7 +177,7 @@ $(BUILD)/%/.stamp/cts: $(BUILD)/%/5_place.odb flow/pnr/cts.tcl flow/pnr/setup.tc
 $(BUILD)/%/.stamp/route: $(BUILD)/%/6_cts.odb flow/pnr/route.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/constraints/%_func.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/.stamp/eco: $(BUILD)/%/7_route.odb flow/pnr/eco.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_func.sdc flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
+$(BUILD)/%/.stamp/eco: $(BUILD)/%/7_route.odb flow/pnr/eco.tcl flow/pnr/scan_clock.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_func.sdc flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/.stamp/swap: $(BUILD)/%/7_eco.odb flow/pnr/eco_swap.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_eco.tcl flow/constraints/%_func.sdc flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE

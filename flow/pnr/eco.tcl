@@ -7,10 +7,15 @@ source flow/settings/${level}_eco.tcl
 set mode $::env(ECO_MODE)
 set source [dict get {shift 7_route func 7_eco_shift} $mode]
 
+# The corners that the ECO repairs; a level's settings may add TT.
+if {![info exists eco_corners]} {
+  set eco_corners {SS FF}
+}
+
 read_db $build_dir/$source.odb
-define_corners SS FF
+define_corners {*}$eco_corners
 rename read_liberty read_liberty_scene
-foreach corner {SS FF} {
+foreach corner $eco_corners {
   proc read_liberty {file} "read_liberty_scene -corner $corner \$file"
   read_libraries $corner
 }
@@ -23,18 +28,23 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 proc extract {name} {
-  global build_dir platform_dir
+  global build_dir platform_dir eco_corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  foreach corner {SS FF} {
+  foreach corner $eco_corners {
     read_spef -corner $corner $build_dir/$name.spef
   }
 }
 
 proc slack_line {label} {
-  return [format "%s: setup SS %.1f ps (tns %.1f), hold SS %.1f ps, hold FF %.1f ps (tns %.1f)" $label \
+  global eco_corners
+  set line [format "%s: setup SS %.1f ps (tns %.1f), hold SS %.1f ps, hold FF %.1f ps (tns %.1f)" $label \
     [worst_slack -scene SS -max] [total_negative_slack -max] [worst_slack -scene SS -min] \
     [worst_slack -scene FF -min] [total_negative_slack -min]]
+  if {"TT" in $eco_corners} {
+    append line [format ", hold TT %.1f ps" [worst_slack -scene TT -min]]
+  }
+  return $line
 }
 
 # cells before the repair
@@ -76,6 +86,24 @@ if {$mode eq "func"} {
   }
 }
 global_route -start_incremental
+
+# A level whose settings ask for it gets its shift clock to the lanes
+# rebuilt (see that script). The new nets have no extracted parasitics, so
+# the rest of this session works on the placement estimate.
+if {$mode eq "shift" && [info exists eco_scan_clock] && $eco_scan_clock} {
+  source flow/pnr/scan_clock.tcl
+  unset_case_analysis [get_ports scan_en]
+  scan_clock_report $summary
+  lassign [scan_clock_lanes] removed made
+  # Clock nets are routed on the clock layers, estimated on the tree's layer.
+  set_wire_rc -clock -layer $clock_wire_layer
+  puts $summary "scan clock: $removed buffers removed, [llength $made] placed"
+  estimate_parasitics -placement
+  scan_clock_delay_top [scan_clock_report $summary] $summary
+  puts $summary [slack_line "shift, placement estimate with the new scan clock"]
+  flush $summary
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # The delay cells serve hold repair alone. Free during the slew repair of a
 # trial, they were used as wire repeaters and cost a path 37 ps.

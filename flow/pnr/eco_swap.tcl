@@ -9,10 +9,15 @@ set mode $::env(SWAP_MODE)
 set source [dict get {shift 7_eco func 7_swap_shift} $mode]
 set target [dict get {shift 7_swap_shift func 7_swap} $mode]
 
+# the corners of the ECO; a level's settings may add TT
+if {![info exists eco_corners]} {
+  set eco_corners {SS FF}
+}
+
 read_db $build_dir/$source.odb
-define_corners SS FF
+define_corners {*}$eco_corners
 rename read_liberty read_liberty_scene
-foreach corner {SS FF} {
+foreach corner $eco_corners {
   proc read_liberty {file} "read_liberty_scene -corner $corner \$file"
   read_libraries $corner
 }
@@ -22,13 +27,18 @@ read_sdc $constraints_dir/${level}_$mode.sdc
 # With the shift enable held at 1 the timer passes no clock through the
 # clock gates, so it is left free in both modes.
 unset_case_analysis [get_ports scan_en]
-foreach corner {SS FF} {
+foreach corner $eco_corners {
   read_spef -corner $corner $build_dir/7_eco.spef
 }
 
 proc slack_line {label} {
-  return [format "%s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
+  global eco_corners
+  set line [format "%s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $label \
     [worst_slack -scene SS -max] [worst_slack -scene SS -min] [worst_slack -scene FF -min]]
+  if {"TT" in $eco_corners} {
+    append line [format ", hold TT %.1f ps" [worst_slack -scene TT -min]]
+  }
+  return $line
 }
 
 proc swap {inst flavours} {

@@ -1,6 +1,19 @@
 # ECO on the routed top
 set eco_setup_margin 5.0
-set eco_hold_margin 5.0
+# Hold is repaired 8 ps past zero, because the routing that follows moves
+# it by a few ps and only threshold swaps mend it afterwards.
+set eco_hold_margin 8.0
+
+# The first routed top missed hold at TT (-8.1 ps) as well as at FF, so the
+# ECO repairs at TT too.
+set eco_corners {SS TT FF}
+
+# The shift clock to the lanes is rebuilt as a small balanced tree (see
+# flow/pnr/scan_clock.tcl), with repeaters at most 100 um apart. On the
+# placement estimate of the first routed top, 100 um gave 257 ps at the lane
+# pins at SS, 70 um 265 ps and 45 um 309 ps, against 218 ps aimed at.
+set eco_scan_clock 1
+set scan_clock_step 100.0
 
 # Slew and load are repaired this far, in percent, inside their limits.
 set eco_slew_margin 25
@@ -10,9 +23,10 @@ set eco_cap_margin 20
 # the ECO's routing take the next slower threshold flavour.
 set eco_swap_hold_margin 3.0
 
-# A detailed route of the top takes over an hour, so its ECO does not route
-# again, and its last misses are left to the threshold swap.
-set eco_repair_routed 0
+# The ECO repairs and routes the top again. Kept as routed, the first top
+# left its scan_mode and scan-input nets unbuffered (471 slew misses) and
+# missed hold in both modes.
+set eco_repair_routed 1
 
 # rounds of faster flavours on the paths that still miss setup
 set eco_swap_setup_rounds 3
