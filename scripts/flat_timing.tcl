@@ -143,8 +143,9 @@ if {[catch read_parasitics message]} {
   stop "parasitics: $message"
 }
 
-# Every driver with a load must be annotated. An input port that nothing
-# reads has no wire and is left out.
+# Every driver with a load must be annotated. A driver that nothing reads,
+# such as an input port left open or an SRAM output bit that the design does
+# not use, has no wire and is left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -153,17 +154,28 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "cannot read report_parasitic_annotation"
 }
 set missing {}
+set unread 0
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)\s*$} $line -> driver]} continue
-  if {![catch {sta::get_port_pin_error port $driver} port] && [sta::pin_direction $port] eq "input"} {
-    set edges [[lindex [$port vertices] 0] out_edge_iterator]
-    set loaded [$edges has_next]
-    $edges finish
-    if {!$loaded} continue
+  if {![catch {sta::get_port_pin_error port $driver} port]} {
+    set pin $port
+  } elseif {[llength [set pin [get_pins -quiet $driver]]] != 1} {
+    stop "parasitics: unannotated driver $driver is neither a port nor a pin"
+  }
+  set vertices [$pin vertices]
+  if {![llength $vertices]} {
+    stop "parasitics: unannotated driver $driver has no timing node"
+  }
+  set edges [[lindex $vertices 0] out_edge_iterator]
+  set loaded [$edges has_next]
+  $edges finish
+  if {!$loaded} {
+    incr unread
+    continue
   }
   lappend missing $driver
 }
-puts "parasitics: $unannotated unannotated drivers, $partial partially annotated, [llength $missing] of them with loads"
+puts "parasitics: $unannotated unannotated drivers ($unread of them read by nothing), $partial partially annotated, [llength $missing] with loads"
 if {[llength $missing] || $partial > 0} {
   fail "[llength $missing] drivers with loads and $partial partially annotated drivers lack parasitics (first: [lrange $missing 0 4])"
 }
