@@ -85,7 +85,17 @@ if {$mode eq "func"} {
     exit
   }
 }
-global_route -start_incremental
+# A level whose settings ask for it is globally routed afresh after the
+# functional repair, since every wire is routed again anyway. On the top the
+# incremental router had not finished the 1,675 nets of the functional
+# repair after 35 minutes in the crossbar band.
+if {![info exists eco_full_global_route]} {
+  set eco_full_global_route 0
+}
+set incremental [expr {$mode eq "shift" || !$eco_full_global_route}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # A level whose settings ask for it gets its shift clock to the lanes
 # rebuilt (see that script). The new nets have no extracted parasitics, so
@@ -175,7 +185,11 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-global_route -end_incremental -verbose
+if {$incremental} {
+  global_route -end_incremental -verbose
+} else {
+  global_route -verbose -congestion_report_file $reports/7_eco_congestion.rpt
+}
 puts $summary "nets rerouted: $rerouted"
 
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1

@@ -28,5 +28,9 @@ set eco_swap_hold_margin 3.0
 # missed hold in both modes.
 set eco_repair_routed 1
 
+# After the functional repair the top is globally routed afresh: the
+# incremental router had not finished its 1,675 nets after 35 minutes.
+set eco_full_global_route 1
+
 # rounds of faster flavours on the paths that still miss setup
 set eco_swap_setup_rounds 3
