@@ -397,6 +397,8 @@ Each ``adc_clk_n`` and ``dac_clk_n`` enters on the south edge below lane n and r
 
 In ``shift`` every tree is driven by ``scan_clk`` through its mux, and the trees differ in insertion delay by some hundreds of picoseconds.
 Each scan chain therefore stays within one clock tree, and a lockup latch is placed wherever a chain must cross trees.
+At the top, ``scan_clk`` reaches the four lanes' ``scan_clk`` pins through a balanced tree of its own, built on the routed top by the ECO stage, and delay cells ahead of the scan inputs of the top's clock muxes bring the top's registers in ``shift`` onto the lanes' registers.
+The ports into the lanes and the paths between top and lanes then need hold repair only for the spread within the trees, not for the difference between them.
 Capture mode is not signed off.
 
 Budgets
