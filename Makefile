@@ -183,7 +183,10 @@ $(BUILD)/%/.stamp/eco: $(BUILD)/%/7_route.odb flow/pnr/eco.tcl flow/pnr/scan_clo
 $(BUILD)/%/.stamp/swap: $(BUILD)/%/7_eco.odb flow/pnr/eco_swap.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_eco.tcl flow/constraints/%_func.sdc flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/.stamp/final: $(BUILD)/%/7_swap.odb flow/pnr/final.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl FORCE
+$(BUILD)/%/.stamp/trim: $(BUILD)/%/7_swap.odb flow/pnr/eco_trim.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/.stamp/final: $(BUILD)/%/7_trim.odb flow/pnr/final.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/.stamp/cts
@@ -201,6 +204,10 @@ $(BUILD)/%/7_eco.odb: $(BUILD)/%/.stamp/eco
 $(BUILD)/%/7_swap.odb: $(BUILD)/%/.stamp/swap
 	$(call run,$*,7_swap_shift,SWAP_MODE=shift $(OPENROAD) flow/pnr/eco_swap.tcl)
 	$(call run,$*,7_swap,SWAP_MODE=func $(OPENROAD) flow/pnr/eco_swap.tcl)
+
+# The shift balance of a level's clock trees is trimmed on the routed database.
+$(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
+	$(call run,$*,7_trim,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
 
 $(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/.stamp/final
 	$(call run,$*,8_final,$(OPENROAD) flow/pnr/final.tcl)

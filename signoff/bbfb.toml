@@ -48,7 +48,7 @@ output_ns = [0.0, 1.0]
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane_*.scan_out", "u_register_port.cfg_running", "u_register_port.ack_cfg"]
+from = ["u_lane_*.scan_out", "u_register_port.ack_cfg"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out is read only in shift mode; in functional mode nothing samples it and the SDC false-paths it"

@@ -34,3 +34,11 @@ set eco_full_global_route 1
 
 # rounds of faster flavours on the paths that still miss setup
 set eco_swap_setup_rounds 3
+
+# Trim of the shift balance on the routed top (flow/pnr/eco_trim.tcl):
+# delay cells ahead of the top's clock muxes, a pair a round, while the worst
+# shift hold over SS, TT and FF improves and is under the margin (ps).
+set eco_trim_scan_delay 1
+set eco_trim_delay_cell HB2xp67_ASAP7_75t_L
+set eco_trim_margin 10.0
+set eco_trim_max_rounds 12
