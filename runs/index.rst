@@ -25,7 +25,13 @@ swap, sign-off   bbfb_lane  8_final     +16.8    0        +5.5      0         0 
 top tree         bbfb       6_cts       +36.4    0        +3.5                        2041.0            top clock tree
 top route,       bbfb       8_final     +12.5    0        -16.7     0         0     2060.3            top first pass
 swap, sign-off
+top ECO route,   bbfb       8_final     +10.3    0        +3.0      0         0     2168.4            top second pass
+swap, sign-off                                   (func)
+top trim,        bbfb       8_final     +9.8     0        +1.3      0         0     2170.0            top second pass
+sign-off                                         (func)
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
-The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree and the top first pass, beside this page.
-The top's tree row is the placement estimate after its repair, at commit 3f61c8e; the top has no routed figures yet.
+The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top first pass and the top second pass, beside this page.
+The second pass's hold figures are functional; shift hold was -83.1 ps at FF after the route and -24.7 ps at SS after the trim, and that run's DRC count is the sign-off deck's, which found nothing to judge beyond the classes that stock blocks break.
+The top's tree row is the placement estimate after its repair, at commit 3f61c8e.
+The routed top rows are sign-off's figures (its setup and functional hold equal the flow's after the swap).

@@ -77,3 +77,66 @@ Flat timing of the same database (``make check-flat-timing``):
    insertion_from_port  core_clk  block  17009  436.5  524.8  481.0  524.8  595  pass
 
 Level shares (``make check-level-shares``): top 15,238 cells, hold repair 8.37% of its cell area, SLVT 10.89%; block 162,470 cells, hold repair 5.40%, SLVT 6.53%.
+
+Trim on the routed database
+---------------------------
+
+The new stage ``7_trim`` (``flow/pnr/eco_trim.tcl``, flow of commit db7c8fa) ran on the swapped database.
+Its summary, with three corners in one session:
+
+.. code-block:: text
+
+   before: shift hold SS -24.8 ps, TT -51.5 ps, FF -74.1 ps
+   slew and load violations after repair: 49
+   round 1, 2 cells: shift hold SS 2.5 ps, TT -32.0 ps, FF -59.1 ps
+   round 2, 4 cells: shift hold SS 21.1 ps, TT -12.0 ps, FF -43.8 ps
+   round 3, 6 cells: shift hold SS 15.8 ps, TT 8.0 ps, FF -28.4 ps
+   round 4, 8 cells: shift hold SS 7.8 ps, TT 12.0 ps, FF -13.0 ps
+   round 5, 10 cells: shift hold SS -25.7 ps, TT -3.5 ps, FF 2.3 ps
+   round 5 taken back: shift hold SS 7.8 ps, TT 12.0 ps, FF -13.0 ps
+   cells new or resized: 78
+   cells added: 8, nets routed again: 152, router violations: 0
+   after, extracted: shift hold SS -24.7 ps, TT -1.0 ps, FF -0.4 ps
+
+The stage took 40 minutes, most of it in the detailed route (2,185 violations in its first pass, 0 at the end).
+Each pair of delay cells moves the top's registers in shift later by about 15 ps at FF and 30 ps at SS, so the ports into the lanes, which need the delay at FF, and the paths out of the lanes, which lose it at SS, cannot both be met this way.
+The slew repair ran without the platform's wire RC and dont-use list, so it only resized 70 cells and left the chain heads over the limit.
+
+Sign-off of the trimmed top
+---------------------------
+
+``signoff run signoff/bbfb.toml --record``: SIGNOFF FAIL with 23 checks passing.
+Crossings and grid failed only because their pending rows still stood; both now pass and the rows are removed.
+Routing, drc (0 violations in the deck's judged rules), lvs, functional setup (+9.8 ps at SS) and functional hold (+1.3 ps at FF, +11.9 ps at TT, +25.1 ps at SS) pass.
+Still open:
+
+.. code-block:: text
+
+   OPEN  electrical fail slew/func/SS: 35 pins over; worst u_estimate_queue.g_capture[0].value[7]$_DFF_P_/SI 1.097 ns (at most 0.32)
+   OPEN  slack      fail hold/shift/SS: -0.024658 ns (at least 0), u_lane_1/rec_data[48] to u_estimate_queue.g_capture[1].value[48]$_DFF_P_/D; 21 of 7428 endpoints miss
+                    fail hold/shift/TT: -0.000996 ns (at least 0), u_lane_1/rec_data[48] to u_estimate_queue.g_capture[1].value[48]$_DFF_P_/D; 1 of 7428 endpoints miss
+                    fail hold/shift/FF: -0.009901 ns (at least 0), adc_data_2[6] to u_lane_2/adc_data[6]; 32 of 7428 endpoints miss
+   OPEN  power, ir  the locked fakeram7_128x64 entry
+
+Flat timing of the trimmed top (``make check-flat-timing``):
+
+.. code-block:: text
+
+   mode   corner  check  worst_slack_ps  total_negative_slack_ps  violating_endpoints  verdict
+   func   SS      setup  -42.8           -240.7                   14                   fail
+   func   SS      hold   25.1            0.0                      0                    pass
+   func   TT      hold   11.9            0.0                      0                    pass
+   func   FF      hold   1.3             0.0                      0                    pass
+   shift  SS      hold   -38.8           -714.4                   46                   fail
+   shift  TT      hold   -9.6            -44.8                    8                    fail
+   shift  FF      hold   -12.7           -349.0                   34                   fail
+   skew                 core_clk  block     17009  436.5  525.0  481.3  88.5   100  pass
+   insertion_from_port  core_clk  block     17009  436.5  525.0  481.3  525.0  595  pass
+   insertion_from_pin   core_clk  u_lane_3  3698   490.4  525.0  504.9  394.6  350  fail
+
+The functional setup miss is the tap return from the crossbar's select register into the lanes' holding registers, where flat timing sees the top's long wire to the lane pins and the lane's input wire together; the top's own sign-off, which times the lanes by their views, meets setup.
+Level shares: top 15,246 cells, hold repair 8.37% of its cell area, SLVT 10.89%; block 162,478 cells, 5.40% and 6.53%.
+The top's hand-off views (``make abstract-top``, ``make handoff``) were built from this database.
+Every figure with an SRAM path rests on the typical-only SRAM models and is an estimate.
+
+Next: hold repair on both sides of the lane boundary in shift (the rec_data paths at SS and the converter ports at FF) in the trim stage, and its slew repair with the platform's wire RC, then a new trim and sign-off.
