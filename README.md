@@ -72,11 +72,12 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * The power and IR checks of the top stop on a locked entry that gives a power to fakeram7_128x64, which stands only inside the lanes.
 * The flow's ECO and trim sessions load three corners at once. On the trimmed top a session with SS alone, on the flow's extraction, read SS shift hold +13.8 ps, while the trim's three-corner session and sign-off both read -24.7 ps; the cause of the difference is not yet found.
 * `make signoff` is written but has not been run to the end from a clean checkout.
-* A control mutant of the lane sequencer survives at the top: `step[8]` inverted in the condition of `record_slot` (rtl/lane/lane_sequencer.sv line 236); it is not yet examined.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
 * The testbench cannot run TAPS 32, since it does not override parameters; only the built TAPS of 24 is simulated.
 * The order-free case of a lane setting written in the last two slot times of a turn is not exercised by the testbench.
 * Mutants that no port can show stay as survivors: the turn counter's bit 11 (2048 turns), the scan-mode reset bypass, the transmit FIFO's full flag (the locked 9:1 clocks keep it at about 3 entries), history bits above TAPS 24 and resets that a start always overrides.
+  The lane sequencer's `record_slot` loaded on every cycle but step 8 (mutant of rtl/lane/lane_sequencer.sv line 236) is one of them: the record is read only at step 1 with `record_valid` set, one cycle after the pop that follows step 8, and the sampled slot does not change between those two edges; a change of POP_CYCLE stops the lane and clears `record_valid` first.
+  A k-induction proof on a miter of the lane's register block, sequencer and estimate stage with both versions of that register found `rec_data` and `rec_valid` equal in every cycle; the miter is not part of the repository.
 * In the lane one write register drives both history macros of a column (review R6); the lane's hold repair covered it (worst hold +5.5 ps at an SRAM write-data pin).
 * A full reroute in the ECO moves hold by up to about 12 ps, so the last misses are mended by the threshold swap and trim stages rather than by the ECO's own repair.
 
