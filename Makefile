@@ -205,9 +205,11 @@ $(BUILD)/%/7_swap.odb: $(BUILD)/%/.stamp/swap
 	$(call run,$*,7_swap_shift,SWAP_MODE=shift $(OPENROAD) flow/pnr/eco_swap.tcl)
 	$(call run,$*,7_swap,SWAP_MODE=func $(OPENROAD) flow/pnr/eco_swap.tcl)
 
-# The shift balance of a level's clock trees is trimmed on the routed database.
+# The shift balance of a level's clock trees is trimmed on the routed database,
+# and hold is mended in both modes, shift first.
 $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
-	$(call run,$*,7_trim,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	$(call run,$*,7_trim_shift,TRIM_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
 
 $(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/.stamp/final
 	$(call run,$*,8_final,$(OPENROAD) flow/pnr/final.tcl)

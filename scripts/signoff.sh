@@ -27,11 +27,14 @@ step() {
 
 # SIGNOFF OPEN exits 0 with every miss on the pending list, so it is kept as
 # a result and the step passes. The verdict line is printed either way.
+# Both levels run side by side on seven jobs each, and record their figures
+# in runs/signoff.csv.
 signoff_level() {
   local name=$1
   local log=build/checks/signoff_$name.log
-  signoff run "signoff/$name.toml" -j 8 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+  signoff run "signoff/$name.toml" -j 7 --record >"$log" 2>&1
+  local status=$?
+  cat "$log"
   echo "$name verdict: $(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)"
   return "$status"
 }
@@ -42,8 +45,18 @@ step "lane views for the top" make abstract-lane
 step "top to GDS" make final-top
 
 # sign-off
-step "lane sign-off" signoff_level bbfb_lane
-step "top sign-off" signoff_level bbfb
+signoff_level bbfb_lane >build/checks/signoff_bbfb_lane.out 2>&1 &
+lane=$!
+signoff_level bbfb >build/checks/signoff_bbfb.out 2>&1 &
+top=$!
+wait_level() {
+  wait "$1"
+  local status=$?
+  cat "build/checks/signoff_$2.out"
+  return "$status"
+}
+step "lane sign-off" wait_level "$lane" bbfb_lane
+step "top sign-off" wait_level "$top" bbfb
 
 # timing and clock trees across the hierarchy
 step "flat timing and clock trees" make check-flat-timing

@@ -26,9 +26,19 @@ set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
+# A level that its route stage left globally routed is repaired on the
+# global-route estimate until the ECO's own detailed route.
+set block [ord::get_db_block]
+set property [odb::dbIntProperty_find $block global_route_only]
+set global_route_only [expr {$property ne "NULL" && [$property getValue]}]
+
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 proc extract {name} {
-  global build_dir platform_dir eco_corners
+  global build_dir platform_dir eco_corners global_route_only
+  if {$global_route_only} {
+    estimate_parasitics -global_routing
+    return
+  }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
   foreach corner $eco_corners {
@@ -58,7 +68,7 @@ set reports $build_dir/reports
 file mkdir $reports
 set summary [open $reports/7_eco_${mode}_summary.rpt w]
 extract $source
-puts $summary [slack_line "$mode, extracted"]
+puts $summary [slack_line "$mode, [expr {$global_route_only ? {global-route estimate} : {extracted}}]"]
 
 # A level that the shift session left alone and that meets every limit in
 # the functional mode is kept as routed, and so is a level whose settings
@@ -66,7 +76,7 @@ puts $summary [slack_line "$mode, extracted"]
 # The routed database is copied rather than written again, because the
 # extraction drops the router's patches, and a stream of such a database
 # missed four M2 wires of the top.
-if {$mode eq "shift" && !$eco_repair_routed} {
+if {$mode eq "shift" && !$eco_repair_routed && !$global_route_only} {
   file copy -force $build_dir/$source.odb $build_dir/7_eco_shift.odb
   close $summary
   exit
@@ -76,7 +86,9 @@ if {$mode eq "func"} {
   set shift_added [expr {$property eq "NULL" ? 0 : [$property getValue]}]
   set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts $summary "slew and load violations: $violations"
-  if {!$eco_repair_routed || ($shift_added == 0 && $violations == 0 && [worst_slack -scene SS -max] >= 0
+  if {$global_route_only} {
+    # routed below in any case
+  } elseif {!$eco_repair_routed || ($shift_added == 0 && $violations == 0 && [worst_slack -scene SS -max] >= 0
       && [worst_slack -scene SS -min] >= 0 && [worst_slack -scene FF -min] >= 0)} {
     puts $summary "no repair, the routed level is kept"
     file copy -force $build_dir/$source.odb $build_dir/7_eco.odb
@@ -194,6 +206,10 @@ puts $summary "nets rerouted: $rerouted"
 
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 global_connect
+if {$global_route_only} {
+  [odb::dbIntProperty_find $block global_route_only] setValue 0
+  set global_route_only 0
+}
 write_db $build_dir/7_eco.odb
 puts $summary "router violations: [detailed_route_num_drvs]"
 

@@ -45,6 +45,17 @@ puts $summary [format "after repair: setup %.1f ps (tns %.1f), hold %.1f ps (tns
 repair_antennas
 check_antennas
 
+# A level whose settings leave the detailed route to its ECO is written
+# globally routed: that ECO removes every wire and routes the whole level
+# again, so a detailed route here would serve only its first extraction.
+if {[info exists route_detailed] && !$route_detailed} {
+  odb::dbIntProperty_create [ord::get_db_block] global_route_only 1
+  write_db $build_dir/7_route.odb
+  puts $summary "detailed route left to the ECO"
+  close $summary
+  exit
+}
+
 # detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 global_connect

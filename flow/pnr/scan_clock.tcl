@@ -88,6 +88,9 @@ if {![info exists scan_clock_step]} {
 if {![info exists scan_clock_delay_cell]} {
   set scan_clock_delay_cell HB2xp67_ASAP7_75t_L
 }
+if {![info exists scan_clock_delay_rounds]} {
+  set scan_clock_delay_rounds 8
+}
 
 proc scan_clock_lanes {} {
   set block [ord::get_db_block]
@@ -239,7 +242,7 @@ proc scan_clock_delay_top {late channel} {
   set master [[ord::get_db] findMaster $::scan_clock_delay_cell]
   set added 0
   set made {}
-  for {set round 0} {$late >= 15.0 && $round < 8} {incr round} {
+  for {set round 0} {$late >= 15.0 && $round < $::scan_clock_delay_rounds} {incr round} {
     foreach iterm $loads {
       set inst [$iterm getInst]
       set net [$iterm getNet]

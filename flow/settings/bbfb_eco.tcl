@@ -15,6 +15,15 @@ set eco_corners {SS TT FF}
 set eco_scan_clock 1
 set scan_clock_step 100.0
 
+# The delay ahead of the top's clock muxes is made of SLVT buffers, like the
+# lanes' own trees, so that it scales with them from FF to SS. Delay cells
+# (HB2xp67, LVT) slowed down about twice as much: each pair moved the top's
+# registers 15 ps at FF but 30 ps at SS, and the second routed top missed
+# shift hold out of the lanes at SS and into them at FF. A buffer gives
+# less delay than a delay cell, so more rounds are allowed.
+set scan_clock_delay_cell BUFx2_ASAP7_75t_SL
+set scan_clock_delay_rounds 24
+
 # Slew and load are repaired this far, in percent, inside their limits.
 set eco_slew_margin 25
 set eco_cap_margin 20
@@ -39,6 +48,12 @@ set eco_swap_setup_rounds 3
 # delay cells ahead of the top's clock muxes, a pair a round, while the worst
 # shift hold over SS, TT and FF improves and is under the margin (ps).
 set eco_trim_scan_delay 1
-set eco_trim_delay_cell HB2xp67_ASAP7_75t_L
+set eco_trim_delay_cell BUFx2_ASAP7_75t_SL
 set eco_trim_margin 10.0
 set eco_trim_max_rounds 12
+
+# Hold repair after the trim's delay, in both modes, in ps past zero. A
+# margin of 15 ps gave 1,167 hold cells in shift, most of them on scan
+# links inside the top, so the extra margin goes to the shift ports alone.
+set eco_trim_hold_margin 5.0
+set eco_trim_port_margin 15.0

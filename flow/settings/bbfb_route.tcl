@@ -30,3 +30,10 @@ set fill_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# detailed route
+# The top's ECO removes every wire and routes the whole top again after its
+# repair (see the ECO settings), so its route stage stops at the global
+# route, and the ECO repairs on the global-route estimate. The first routed
+# top spent 139 minutes in a detailed route whose wires the ECO then removed.
+set route_detailed 0
