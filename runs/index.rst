@@ -29,9 +29,13 @@ top ECO route,   bbfb       8_final     +10.3    0        +3.0      0         0 
 swap, sign-off                                   (func)
 top trim,        bbfb       8_final     +9.8     0        +1.3      0         0     2170.0            top second pass
 sign-off                                         (func)
+third pass, ECO  bbfb       7_eco       -9.1     -10.6    -13.6     0         0                       top third pass
+on one route                                     (func)
+third pass,      bbfb       8_final     +2.1     0        +3.6      0         0     2234.3            top third pass
+trim, sign-off                                   (shift)
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
-The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top first pass and the top second pass, beside this page.
+The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, and the top's first, second and third passes, beside this page.
 The second pass's hold figures are functional; shift hold was -83.1 ps at FF after the route and -24.7 ps at SS after the trim, and that run's DRC count is the sign-off deck's, which found nothing to judge beyond the classes that stock blocks break.
 The top's tree row is the placement estimate after its repair, at commit 3f61c8e.
 The routed top rows are sign-off's figures (its setup and functional hold equal the flow's after the swap).

@@ -1,17 +1,17 @@
 name,figure,value
 bbfb,bench_core_cycles_per_kick,9
-bbfb,cell_area_um2,2170.04
+bbfb,cell_area_um2,2234.33
 bbfb,core_area_um2,131881
 bbfb,die_area_um2,133540
 bbfb,excepted_endpoints,358
 bbfb,exceptions,15
-bbfb,hold_slack_ns,-0.024658
+bbfb,hold_slack_ns,0.003553
 bbfb,max_delays_ns,10.7778
 bbfb,period_ns,0.888889
-bbfb,setup_slack_ns,0.009801
+bbfb,setup_slack_ns,0.002109
 bbfb,synth_cells,10118
 bbfb,timed_endpoints,15205
-bbfb,wire_length_um,416045
+bbfb,wire_length_um,413105
 bbfb_lane,bench_core_cycles_per_kick,9
 bbfb_lane,cell_area_um2,4673.78
 bbfb_lane,core_area_um2,20954.8

@@ -26,15 +26,13 @@ step() {
 }
 
 # SIGNOFF OPEN exits 0 with every miss on the pending list, so it is kept as
-# a result and the step passes. The verdict line is printed either way.
-# Both levels run side by side on seven jobs each, and record their figures
-# in runs/signoff.csv.
+# a result and the step passes. The verdict line is printed either way, and
+# the figures are recorded in runs/signoff.csv.
 signoff_level() {
   local name=$1
   local log=build/checks/signoff_$name.log
-  signoff run "signoff/$name.toml" -j 7 --record >"$log" 2>&1
-  local status=$?
-  cat "$log"
+  signoff run "signoff/$name.toml" -j 14 --record 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
   echo "$name verdict: $(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)"
   return "$status"
 }
@@ -44,19 +42,10 @@ step "lane to GDS" make final-lane
 step "lane views for the top" make abstract-lane
 step "top to GDS" make final-top
 
-# sign-off
-signoff_level bbfb_lane >build/checks/signoff_bbfb_lane.out 2>&1 &
-lane=$!
-signoff_level bbfb >build/checks/signoff_bbfb.out 2>&1 &
-top=$!
-wait_level() {
-  wait "$1"
-  local status=$?
-  cat "build/checks/signoff_$2.out"
-  return "$status"
-}
-step "lane sign-off" wait_level "$lane" bbfb_lane
-step "top sign-off" wait_level "$top" bbfb
+# sign-off, the lane first: the top's levels check needs the lane's own
+# passing run on the same GDS
+step "lane sign-off" signoff_level bbfb_lane
+step "top sign-off" signoff_level bbfb
 
 # timing and clock trees across the hierarchy
 step "flat timing and clock trees" make check-flat-timing

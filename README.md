@@ -13,14 +13,14 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-The design is **not signed off**.
-The lane is signed off: `signoff run signoff/bbfb_lane.toml` gives SIGNOFF PASS (27 checks passed, 6 not applicable) on the lane built by the flow of commit 3f2d62d, and its figures are in `runs/signoff.csv`.
-The top, built by the flow of commit db7c8fa (ECO with repair and a full new route, the lanes' shift clock rebuilt, a trim stage on the routed database), gives SIGNOFF FAIL with 23 checks passing: no routing, DRC or LVS fault, functional setup and hold met at SS, TT and FF.
-Crossings and grid failed only on pending rows that they no longer need, and those rows are removed.
-Open: shift-mode hold across the lane boundary (-24.7 ps at SS, -9.9 ps at FF), slew at 35 scan chain heads, and power and IR, which stop on a locked entry.
-Each open item stands in `signoff/pending` with its figure; `runs/top-second-pass.rst` has the runs.
-The top's hand-off views (`make abstract-top`, `make handoff`) are built from that database.
-CI passed in a fresh clone with an empty HOME (16 of 16) on commit c429124.
+The design is **not signed off**: at the top, power and IR stop on a locked entry that misstates the design, and flat timing across the hierarchy misses.
+Both levels were rebuilt from an empty build folder by the flow of commit e4b8870, and `make signoff` ran to the end on them.
+The lane gives SIGNOFF PASS (27 checks passed, 6 not applicable), with the same figures as before.
+The top passes every other check of `signoff run signoff/bbfb.toml`: routing, DRC and LVS clean, setup and hold met in both modes at SS, TT and FF, and no slew or load miss.
+That run's verdict was SIGNOFF FAIL only because the pending rows for slack and electrical still stood with nothing failing under them; they are removed, and a run of those two checks without them passes both.
+Power and IR are open because the locked power limits give fakeram7_128x64 a power at the top, where that macro does not stand (it sits only inside the lanes).
+Each open item stands in `signoff/pending` with its figure; `runs/top-third-pass.rst` has the runs.
+CI passed in a fresh clone with an empty HOME (16 of 16) on commit 0041b20; the later commits change only stages that CI does not run (routing, ECO, trim), `make signoff` and the documents, and CI was not run on them.
 
 ### RTL freeze
 
@@ -35,28 +35,28 @@ Each lane is 118.692 x 181.980 um.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS | lane sign-off run, commit 3f2d62d |
-| top sign-off | SIGNOFF PASS | FAIL: 23 checks pass; open: slack (shift hold), electrical (35 slew misses), power and ir (locked entry) | top sign-off run, flow of commit db7c8fa |
+| lane sign-off | SIGNOFF PASS | PASS | lane sign-off run in `make signoff`, flow of commit e4b8870 |
+| top sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack and electrical failed only on their stale pending rows and pass without them; levels failed because the lane's run had not ended when the top's began; open: power and ir (locked entry) | top sign-off run in `make signoff`, flow of commit e4b8870 |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
-| core clock, top | 1.125 GHz at SS with 5% OCV | top setup +9.8 ps at SS in sign-off; flat -42.8 ps at SS (14 endpoints, missed) | top sign-off run, `make check-flat-timing` |
+| core clock, top | 1.125 GHz at SS with 5% OCV | top setup +2.1 ps at SS in sign-off; flat -2.6 ps at SS (2 endpoints inside the lanes, missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
-| hold, top and flat | met in both modes at SS, TT and FF | top func +1.3 ps (FF), +11.9 ps (TT), +25.1 ps (SS); top shift -24.7 ps (SS), -1.0 ps (TT), -9.9 ps (FF); flat func +1.3 ps (FF), +11.9 ps (TT); flat shift -38.8 ps (SS), -9.6 ps (TT), -12.7 ps (FF) | top sign-off run and `make check-flat-timing` |
+| hold, top and flat | met in both modes at SS, TT and FF | top func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); top shift +3.6 ps (FF), +12.2 ps (TT), +10.9 ps (SS); flat func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); flat shift -10.4 ps (FF, 34 output ports), +10.0 ps (TT), -2.7 ps (SS, 2 endpoints) | top sign-off run and `make check-flat-timing` |
 | throughput | 9 core cycles per kick | 9.0 | lane sign-off run, bench workload |
 | lane latency | 64 ns | 31.1 to 45.3 ns over 162 phase points, unchanged after each lone converter reset (RTL simulation) | `make check-latency`, commit df83e59 |
 | core_clk insertion, lane pin | 350 ps | 304.1 to 338.7 ps at SS over 3,698 registers | `scripts/flat_timing.sh bbfb_lane` on the lane sign-off run |
-| core_clk insertion, block port | 595 ps | 436.5 to 525.0 ps at SS over 17,009 registers | `make check-flat-timing` |
-| core_clk skew, lane / across | 80 ps / 100 ps | lane 34.6 ps at SS; across top and lanes 88.5 ps | `make check-flat-timing` |
+| core_clk insertion, block port | 595 ps | 434.7 to 522.4 ps at SS over 17,009 registers | `make check-flat-timing` |
+| core_clk skew, lane / across | 80 ps / 100 ps | lane 34.6 ps at SS; across top and lanes 87.7 ps | `make check-flat-timing` |
 | converter clocks | skew 80 ps, insertion 350 ps | ADC 6.0 ps / up to 111.1 ps, DAC 2.2 ps / up to 93.3 ps at SS from the block ports | `make check-flat-timing` |
-| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 8.37% (2,491 cells), block 5.40% | `scripts/level_shares.tcl` on both final databases |
-| SLVT share | 35% | lane 6.08%, top 10.89%, block 6.53% | `scripts/level_shares.tcl` |
-| placed cells | about 111,000 | lane 36,808, top 15,246, block 162,478 (taps and fill left out) | `scripts/level_shares.tcl`; see below |
+| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 9.25% (2,836 cells), block 5.50% | `make check-level-shares` on both final databases |
+| SLVT share | 35% | lane 6.08%, top 10.32%, block 6.49% | `make check-level-shares` |
+| placed cells | about 111,000 | lane 36,808, top 15,760, block 162,992 (taps and fill left out) | `make check-level-shares`; see below |
 | SRAM macros | 28 | 28 | RTL |
 | starting utilization, lanes | 52% | 51.9% | lane floorplan |
 | top channels | 12 um | 10.0 um | trial placement |
 | outline | about 2:1, long side south | 507.3 x 263.3 um (1.93:1) | top floorplan |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top not measured | lane sign-off run |
 | power | | lane 39.7 mW at TT on the workload, of which 29.0 mW in the SRAMs (estimate: typical-only SRAM models) | lane sign-off run |
-| DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | lane and top sign-off runs |
+| DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | lane and top sign-off runs in `make signoff` |
 
 The cell count is over the plan.
 The first synthesis counted 142,726 cells at TAPS 32 and 139,798 at TAPS 24, so TAPS is set to 24, the legal value nearest the planned size, and the planned size is corrected to about 32,600 cells a lane and 10,400 at the top at synthesis.
@@ -66,12 +66,11 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 
 ### Open items
 
-* Shift-mode hold across the lane boundary at the top: -24.7 ps at SS on `rec_data` from the lanes into the estimate queue and -9.9 ps at FF on the converter ports into the lanes. Delay ahead of the top's clock muxes cannot serve both corners, since the delay cells slow down more from FF to SS than the lanes' tree; hold repair on both sides, in the trim stage, is next.
-* Slew at 35 scan chain heads behind the scan inputs' port buffers (worst 1.097 ns against 0.32 ns): the trim stage's slew repair ran without the platform's wire RC and dont-use list and only resized cells.
-* Flat timing misses functional setup by 42.8 ps at SS on the tap return into the lanes, which the top's own sign-off, timing the lanes by their views, meets; shift hold flat is -38.8 ps at SS. The flat script counts a lane's insertion from the top's cell driving the lane pin, so lane 3 reads 394.6 ps against 350 ps (338.7 ps from its own pin).
+* Flat timing across the hierarchy misses by a few ps where the top's and the lane's own sign-off runs meet their limits: setup -2.6 ps at SS on two paths inside lanes 0 to 2 (receive FIFO to estimator, +16.8 ps in the lane alone), shift hold -2.7 ps at SS on two `rec_data` paths into the estimate queue, and shift hold -10.4 ps at FF on 34 of the top's output ports (`cfg_rdata`, `scan_out`), whose cause is not yet traced. The flat script counts a lane's insertion from the top's cell driving the lane pin, so lane 3 reads 392.9 ps against 350 ps (338.7 ps from its own pin).
 * The power and IR checks of the top stop on a locked entry that gives a power to fakeram7_128x64, which stands only inside the lanes.
-* The flow's ECO and trim sessions load three corners at once. On the trimmed top a session with SS alone, on the flow's extraction, read SS shift hold +13.8 ps, while the trim's three-corner session and sign-off both read -24.7 ps; the cause of the difference is not yet found.
-* `make signoff` is written but has not been run to the end from a clean checkout.
+* The top's sign-off in `make signoff` ran beside the lane's, so its levels check found no finished lane run; `make signoff` now runs the lane first. A later full run of the top alone is recorded in `runs/top-third-pass.rst` where it ended.
+* `make signoff` ran to the end on this build, but its level-share steps were cut short by an edit of its script during the run and were run by hand afterwards (both passed, the bad case failing as it should). The build had started from an empty folder with the flow of commit e4b8870, not from a fresh clone.
+* The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner (sign-off took `u_estimate_queue.g_capture[0].value[0]` at SS and a tap-store register at TT); the trim repairs the shift ports 15 ps past zero to cover it. On the second pass, a session with SS alone read SS shift hold +13.8 ps where sign-off read -24.7 ps; that difference was not traced.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
 * The testbench cannot run TAPS 32, since it does not override parameters; only the built TAPS of 24 is simulated.
 * The order-free case of a lane setting written in the last two slot times of a turn is not exercised by the testbench.
