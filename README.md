@@ -69,7 +69,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * Flat timing across the hierarchy misses by a few ps where the top's and the lane's own sign-off runs meet their limits: setup -2.6 ps at SS on two paths inside lanes 0 to 2 (receive FIFO to estimator, +16.8 ps in the lane alone), shift hold -2.7 ps at SS on two `rec_data` paths into the estimate queue, and shift hold -10.4 ps at FF on 34 of the top's output ports (`cfg_rdata`, `scan_out`), whose cause is not yet traced. The flat script counts a lane's insertion from the top's cell driving the lane pin, so lane 3 reads 392.9 ps against 350 ps (338.7 ps from its own pin).
 * The power and IR checks of the top stop on a locked entry that gives a power to fakeram7_128x64, which stands only inside the lanes.
 * The top's sign-off in `make signoff` ran beside the lane's, so its levels check found no finished lane run; `make signoff` now runs the lane first. A later full run of the top alone is recorded in `runs/top-third-pass.rst` where it ended.
-* `make signoff` ran to the end on this build, but its level-share steps were cut short by an edit of its script during the run and were run by hand afterwards (both passed, the bad case failing as it should). The build had started from an empty folder with the flow of commit e4b8870, not from a fresh clone.
+* `make signoff` ran to the end on this build (14 of its steps passed; top sign-off and flat timing failed as above), but an edit of its script during the run made it skip three steps: the flat timing bad case and both level-share steps. Those were run by hand afterwards (`make check-flat-timing-bad`, `make check-level-shares`, `make check-level-shares-bad`), and each behaved as it should. The build had started from an empty folder with the flow of commit e4b8870, not from a fresh clone.
 * The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner (sign-off took `u_estimate_queue.g_capture[0].value[0]` at SS and a tap-store register at TT); the trim repairs the shift ports 15 ps past zero to cover it. On the second pass, a session with SS alone read SS shift hold +13.8 ps where sign-off read -24.7 ps; that difference was not traced.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
 * The testbench cannot run TAPS 32, since it does not override parameters; only the built TAPS of 24 is simulated.
