@@ -79,6 +79,16 @@ Routing, drc (0 violations in the judged rules), lvs, crossings and grid passed.
 The two pending rows are removed; ``signoff run signoff/bbfb.toml --only electrical,slack`` without them passes both (13 of 13 and 39 of 39).
 The levels check looks for the lane's own passing run on the same GDS, which had not ended when the top's run began; ``make signoff`` now runs the lane first.
 
+A full run of the top after the lane's, with those rows removed (``signoff run signoff/bbfb.toml -j 10`` into a folder of its own), gave the verdict:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  record       15 of 15 items passed
+   SIGNOFF OPEN bbfb (not signed off): 28 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the run in ``make signoff``, but for the simulation time and the cell count over all levels (130,983), which only a passing levels check gives.
+
 ========== ======== ======== ======== ========
 mode       corner   setup ps hold ps  source
 ========== ======== ======== ======== ========

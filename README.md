@@ -13,13 +13,14 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-The design is **not signed off**: at the top, power and IR stop on a locked entry that misstates the design, and flat timing across the hierarchy misses.
+The design is **not signed off**: the top's sign-off is SIGNOFF OPEN, with only power and IR open because they stop on a locked entry that misstates the design, and flat timing across the hierarchy misses by a few ps.
 Both levels were rebuilt from an empty build folder by the flow of commit e4b8870, and `make signoff` ran to the end on them.
 The lane gives SIGNOFF PASS (27 checks passed, 6 not applicable), with the same figures as before.
 The top passes every other check of `signoff run signoff/bbfb.toml`: routing, DRC and LVS clean, setup and hold met in both modes at SS, TT and FF, and no slew or load miss.
-That run's verdict was SIGNOFF FAIL only because the pending rows for slack and electrical still stood with nothing failing under them; they are removed, and a run of those two checks without them passes both.
+The run in `make signoff` gave SIGNOFF FAIL only because the pending rows for slack and electrical still stood with nothing failing under them, and because it ran beside the lane's run (levels); with those rows removed, a full run of the top after the lane's (`signoff run signoff/bbfb.toml`) gives SIGNOFF OPEN: 28 checks passed, power and IR open.
 Power and IR are open because the locked power limits give fakeram7_128x64 a power at the top, where that macro does not stand (it sits only inside the lanes).
 Each open item stands in `signoff/pending` with its figure; `runs/top-third-pass.rst` has the runs.
+The hand-off views of both levels (`make abstract-top`, `make handoff`) are built from these databases.
 CI passed in a fresh clone with an empty HOME (16 of 16) on commit 0041b20; the later commits change only stages that CI does not run (routing, ECO, trim), `make signoff` and the documents, and CI was not run on them.
 
 ### RTL freeze
@@ -36,7 +37,7 @@ Each lane is 118.692 x 181.980 um.
 | target | limit | measured | source |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS | lane sign-off run in `make signoff`, flow of commit e4b8870 |
-| top sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack and electrical failed only on their stale pending rows and pass without them; levels failed because the lane's run had not ended when the top's began; open: power and ir (locked entry) | top sign-off run in `make signoff`, flow of commit e4b8870 |
+| top sign-off | SIGNOFF PASS | OPEN: 28 checks pass; open: power and ir (locked entry) | full top sign-off run after `make signoff`, flow of commit e4b8870 |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
 | core clock, top | 1.125 GHz at SS with 5% OCV | top setup +2.1 ps at SS in sign-off; flat -2.6 ps at SS (2 endpoints inside the lanes, missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
@@ -68,7 +69,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 
 * Flat timing across the hierarchy misses by a few ps where the top's and the lane's own sign-off runs meet their limits: setup -2.6 ps at SS on two paths inside lanes 0 to 2 (receive FIFO to estimator, +16.8 ps in the lane alone), shift hold -2.7 ps at SS on two `rec_data` paths into the estimate queue, and shift hold -10.4 ps at FF on 34 of the top's output ports (`cfg_rdata`, `scan_out`), whose cause is not yet traced. The flat script counts a lane's insertion from the top's cell driving the lane pin, so lane 3 reads 392.9 ps against 350 ps (338.7 ps from its own pin).
 * The power and IR checks of the top stop on a locked entry that gives a power to fakeram7_128x64, which stands only inside the lanes.
-* The top's sign-off in `make signoff` ran beside the lane's, so its levels check found no finished lane run; `make signoff` now runs the lane first. A later full run of the top alone is recorded in `runs/top-third-pass.rst` where it ended.
+* The top's sign-off in `make signoff` ran beside the lane's, so its levels check found no finished lane run; `make signoff` now runs the lane first, and has not been run again since that change. The full top run that followed the lane's passed levels.
 * `make signoff` ran to the end on this build (14 of its steps passed; top sign-off and flat timing failed as above), but an edit of its script during the run made it skip three steps: the flat timing bad case and both level-share steps. Those were run by hand afterwards (`make check-flat-timing-bad`, `make check-level-shares`, `make check-level-shares-bad`), and each behaved as it should. The build had started from an empty folder with the flow of commit e4b8870, not from a fresh clone.
 * The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner (sign-off took `u_estimate_queue.g_capture[0].value[0]` at SS and a tap-store register at TT); the trim repairs the shift ports 15 ps past zero to cover it. On the second pass, a session with SS alone read SS shift hold +13.8 ps where sign-off read -24.7 ps; that difference was not traced.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
