@@ -13,7 +13,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram7_64x256 = 2.0, fakeram7_128x64 = 1.0 }
+# the lanes count with their own runs' power, their 128x64 memories included
+macro_mw = { fakeram7_64x256 = 2.0 }
 
 # clocks
 [[timing.clock]]
@@ -77,3 +78,8 @@ input_ns = [0.0, 0.35]
 [[goal]]
 figure = "bench_core_cycles_per_kick"
 max = 9.0
+
+# outline at RTL freeze: 507.276 x 263.250 um, from 52% starting utilization in the lanes
+[[goal]]
+figure = "die_area_um2"
+max = 133541

@@ -32,3 +32,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.125]
+
+# lane outline at RTL freeze: 118.692 x 181.980 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21600
