@@ -392,6 +392,10 @@ The top's own core registers and the tap macros are delayed to arrive within 40 
 The estimate-stream registers are part of this domain, and their port budgets count from the mean clock arrival at those registers, not from the port.
 The chip's tree must therefore deliver ``core_clk`` to the capture block with the latency that the block has from its port to these registers.
 
+Every port budget of a level counts from the register nearest the mean clock arrival among that level's own registers.
+The lanes and the SRAMs are macros to the top, so their registers are left out at the top, and a clock that reaches no register of the top itself (each ``adc_clk_n`` and ``dac_clk_n``) counts from its port.
+The block's sign-off and the flat timing across the hierarchy both count from that register, so the budgets mean the same in either.
+
 Each ``adc_clk_n`` and ``dac_clk_n`` enters on the south edge below lane n and runs a short way through the row band to the lane pin, where the lane's own tree starts.
 ``cfg_clk`` is used only by the top's side of the register port.
 

@@ -5,7 +5,8 @@ signoff_corners := SS TT FF
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 .PHONY: signoff handoff abstract-top
-.PHONY: check-flat-timing check-flat-timing-bad check-level-shares check-level-shares-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-references-bad check-clock-pin-split-bad
+.PHONY: check-level-shares check-level-shares-bad
 
 # Both levels from the sources to GDS, sign-off of each, then the project's
 # own checks. Every step runs and is reported, and the goal fails at the end
@@ -21,6 +22,14 @@ check-flat-timing:
 # The script must refuse a lane SPEF that stops halfway.
 check-flat-timing-bad:
 	python3 tests/cases/flat_timing_cut_spef.py --lane-out $(SIGNOFF_OUT)/bbfb_lane --work $(CHECKS)/flat_timing_cut_spef
+
+# The script must refuse port budgets of one clock that count from two registers.
+check-flat-timing-references-bad:
+	python3 tests/cases/flat_timing_two_references.py --lane-out $(SIGNOFF_OUT)/bbfb_lane --work $(CHECKS)/flat_timing_two_references
+
+# The lane pin's share of the clock wire must fail on a top SPEF that leaves the pin unconnected.
+check-clock-pin-split-bad:
+	python3 tests/cases/clock_pin_split_bad.py
 
 check-level-shares:
 	@mkdir -p $(CHECKS)

@@ -55,7 +55,8 @@ lappend netlists $level_out/layout/final.v
 set level_spef $level_out/parasitics/$corner.spef
 set lane_spef $lane_out/parasitics/$corner.spef
 set sdc flow/constraints/${level}_$mode.sdc
-foreach file [concat $netlists $level_spef $sdc [expr {$level eq "bbfb" ? $lane_spef : {}}]] {
+set effective $level_out/timing/$mode/$corner/effective.sdc
+foreach file [concat $netlists $level_spef $sdc $effective [expr {$level eq "bbfb" ? $lane_spef : {}}]] {
   if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} {
     stop "missing input $file"
   }
@@ -125,20 +126,76 @@ proc read_parasitics {} {
   }
 }
 
-# Parasitics go in ahead of the constraints, because the port budgets count
-# from clock arrivals, and again after them, because a load set once an
-# arrival has been asked for is timed wrongly until the parasitics are read.
-if {[catch read_parasitics message]} {
-  stop "parasitics: $message"
+# port references
+# The specification counts a level's port budgets from the register nearest
+# the mean clock arrival among the level's own registers, with the lanes and
+# SRAMs left out as macros. That is the register which the level's own
+# sign-off took, so the flat session reads it from the constraints that
+# sign-off resolved and counts from the same register, in place of the mean
+# over every register of the flat netlist.
+set references {}
+set channel [open $effective]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+    close $channel
+    stop "$effective: no clock in '$line'"
+  }
+  set pin ""
+  regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+  if {![dict exists $references $clock] || [dict get $references $clock] eq ""} {
+    dict set references $clock $pin
+  } elseif {$pin ne "" && [dict get $references $clock] ne $pin} {
+    close $channel
+    stop "$effective: $clock counts from both [dict get $references $clock] and $pin"
+  }
 }
+close $channel
+
+proc level_reference {clock} {
+  global references effective
+  if {![dict exists $references $clock]} {
+    stop "$effective holds no port budget of $clock"
+  }
+  set pin [dict get $references $clock]
+  if {$pin eq ""} {
+    return [list -clock $clock]
+  }
+  set found [get_pins -quiet $pin]
+  if {[llength $found] != 1} {
+    stop "reference pin $pin of $clock is not in the flat netlist"
+  }
+  return [list -clock $clock -reference_pin $found]
+}
+
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set calls [regsub -all {\[at_mean_arrival } $text {[level_reference } text]
+if {$calls == 0} {
+  stop "$sdc sets no port budget against the mean arrival"
+}
+set flat_sdc $report_dir/${session}_constraints.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+dict for {clock pin} $references {
+  puts "port budgets of $clock count from [expr {$pin eq "" ? "its port" : $pin}]"
+}
+
 set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
+if {[catch {source $flat_sdc} message]} {
   stop "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# The parasitics are read once, after the constraints and before any arrival
+# is asked for. A load set after an arrival has been computed is timed
+# wrongly until the parasitics are read again, and two reads with no timing
+# update between them made the lanes' cell delays about a quarter too long.
 if {[catch read_parasitics message]} {
   stop "parasitics: $message"
 }
@@ -311,6 +368,28 @@ if {$mode eq "func" && $corner eq "SS"} {
     return $found
   }
 
+  # The lane pin is hierarchical and has no timing node, so its arrival is
+  # put between the top's driver and the lane's first clock cell by the
+  # Elmore delays of the two parasitic networks joined at the pin.
+  set pin_split {}
+  if {$level eq "bbfb"} {
+    set split_csv $report_dir/clock_pin_split_$corner.csv
+    if {[catch {exec python3 scripts/clock_pin_split.py --top-spef $level_spef --lane-spef $lane_spef \
+                  --clock core_clk $split_csv} message]} {
+      stop "clock pin split: $message"
+    }
+    set channel [open $split_csv]
+    set rows [lrange [split [string trim [read $channel]] \n] 1 end]
+    close $channel
+    foreach row $rows {
+      set fields [split $row ,]
+      if {[llength $fields] != 10 || [dict exists $pin_split [lindex $fields 0]]} {
+        stop "clock pin split: cannot use '$row' of $split_csv"
+      }
+      dict set pin_split [lindex $fields 0] [list [lindex $fields 6] [lindex $fields 9]]
+    }
+  }
+
   # core_clk
   set core [arrivals core_clk]
   if {![dict exists $core register,block]} {
@@ -336,12 +415,21 @@ if {$mode eq "func" && $corner eq "SS"} {
       figure skew core_clk $group $times [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] core_skew_lane
       set start $port
       if {$level eq "bbfb"} {
-        set start [pin_arrival $group/core_clk core_clk]
-        if {$start eq ""} {
-          fail "no arrival of core_clk at $group/core_clk"
+        set driven [pin_arrival $group/core_clk core_clk]
+        if {$driven eq "" || ![dict exists $pin_split $group]} {
+          fail "no arrival of core_clk at the driver of $group/core_clk"
           continue
         }
-        puts "core_clk at $group/core_clk: [ps $start] ps"
+        lassign [dict get $pin_split $group] load fraction
+        set first [rise_arrival [get_pins $load] core_clk]
+        if {$first eq ""} {
+          fail "no arrival of core_clk at $load"
+          continue
+        }
+        set wire [expr {$fraction * ($first - $driven)}]
+        set start [expr {$driven + $wire}]
+        puts "core_clk at $group/core_clk: [ps $start] ps, [ps $wire] ps after the top's driver, [ps [expr {$first - $start}]] ps before $load"
+        lappend figures [join [list pin_wire core_clk $group 1 [ps $driven] [ps $start] [ps $start] [ps $wire] "" info] ,]
       }
       figure insertion_from_pin core_clk $group $times [expr {[tcl::mathfunc::max {*}$times] - $start}] core_insertion_lane
     }

@@ -50,6 +50,8 @@ step "top sign-off" signoff_level bbfb
 # timing and clock trees across the hierarchy
 step "flat timing and clock trees" make check-flat-timing
 step "flat timing refuses a cut SPEF" make check-flat-timing-bad
+step "flat timing refuses two reference registers" make check-flat-timing-references-bad
+step "lane pin split refuses an unconnected pin" make check-clock-pin-split-bad
 
 # hold-repair and SLVT shares
 step "level shares" make check-level-shares

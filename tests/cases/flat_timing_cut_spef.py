@@ -20,7 +20,8 @@ def main():
 
     netlist = args.lane_out / "layout/final.v"
     spef = args.lane_out / "parasitics/SS.spef"
-    for path in (netlist, spef):
+    constraints = args.lane_out / "timing/func/SS/effective.sdc"
+    for path in (netlist, spef, constraints):
         if not path.is_file():
             print(f"cut SPEF: missing {path}")
             return 1
@@ -32,6 +33,10 @@ def main():
     parasitics.mkdir(parents=True, exist_ok=True)
     (layout / "final.v").unlink(missing_ok=True)
     (layout / "final.v").symlink_to(netlist.resolve())
+    timing = args.work / "out/timing/func/SS"
+    timing.mkdir(parents=True, exist_ok=True)
+    (timing / "effective.sdc").unlink(missing_ok=True)
+    (timing / "effective.sdc").symlink_to(constraints.resolve())
     text = spef.read_text()
     starts = [match.start() for match in re.finditer(r"^\*D_NET ", text, re.M)]
     if len(starts) < 2:
