@@ -65,6 +65,15 @@ package bbfb_model_pkg;
     return value;
   endfunction
 
+  // kick from the scaled sum a = acc >>> 15
+  function automatic logic [15:0] kick_value(longint a, logic signed [15:0] gain, logic [4:0] sh, output bit limited);
+    longint p;
+    longint r;
+    p = a * longint'(gain);
+    r = (sh == 0) ? p : ((p + (longint'(1) << (sh - 1))) >>> int'(sh));
+    return 16'(sat16(r, limited));
+  endfunction
+
   function automatic longint abs_value(longint value);
     return (value < 0) ? -value : value;
   endfunction
@@ -121,6 +130,7 @@ package bbfb_model_pkg;
     int turn;
     bit optional;
     bit needs_taps;
+    longint scaled [TAPS_CHOICES];
     logic [15:0] kick [TAPS_CHOICES];
     bit sat [TAPS_CHOICES];
     logic [61:0] record;
@@ -388,9 +398,6 @@ package bbfb_model_pkg;
       longint box1;
       longint z;
       longint acc;
-      longint a;
-      longint p;
-      longint r;
       longint amp;
 
       lane = lanes[n];
@@ -419,6 +426,7 @@ package bbfb_model_pkg;
       result.optional = 1'b0;
       result.needs_taps = 1'b0;
       for (int t = 0; t < TAPS_CHOICES; t++) begin
+        result.scaled[t] = 0;
         result.kick[t] = '0;
         result.sat[t] = 1'b0;
       end
@@ -517,18 +525,14 @@ package bbfb_model_pkg;
           acc = y * sext(longint'(tap_of(taps, 0)), 16);
           for (int k = 1; k < TAPS_HIGH; k++) begin
             if (k >= TAPS_LOW) begin
-              a = acc >>> 15;
-              p = a * sext(longint'(cfg.gain), 16);
-              r = (cfg.sh == 0) ? p : ((p + (longint'(1) << (cfg.sh - 1))) >>> int'(cfg.sh));
-              result.kick[k - TAPS_LOW] = 16'(sat16(r, limited));
+              result.scaled[k - TAPS_LOW] = acc >>> 15;
+              result.kick[k - TAPS_LOW] = kick_value(acc >>> 15, cfg.gain, cfg.sh, limited);
               result.sat[k - TAPS_LOW] = limited;
             end
             acc += sext(longint'(tap_of(taps, k)), 16) * sext(longint'(hist[16*(k-1) +: 16]), 16);
           end
-          a = acc >>> 15;
-          p = a * sext(longint'(cfg.gain), 16);
-          r = (cfg.sh == 0) ? p : ((p + (longint'(1) << (cfg.sh - 1))) >>> int'(cfg.sh));
-          result.kick[TAPS_CHOICES - 1] = 16'(sat16(r, limited));
+          result.scaled[TAPS_CHOICES - 1] = acc >>> 15;
+          result.kick[TAPS_CHOICES - 1] = kick_value(acc >>> 15, cfg.gain, cfg.sh, limited);
           result.sat[TAPS_CHOICES - 1] = limited;
         end
 

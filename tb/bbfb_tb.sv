@@ -384,6 +384,90 @@ module bbfb_tb;
     return 1'b1;
   endfunction
 
+  // KICK written near a turn boundary
+
+  localparam int LATE_TURNS = 5;
+
+  bit late_watch [4] = '{4{1'b0}};
+  int late_segment [4] = '{4{0}};
+  int late_first [4] = '{4{0}};
+  int late_last [4] = '{4{0}};
+  int late_low [4] = '{4{0}};
+  int late_high [4] = '{4{0}};
+  logic [31:0] late_old [4] = '{4{32'h0}};
+  logic [31:0] late_new [4] = '{4{32'h0}};
+  int late_old_kicks [4][LATE_TURNS];
+  int late_new_kicks [4][LATE_TURNS];
+  string late_where [4];
+
+  function automatic bit late_watched(slot_result item);
+    int n;
+    n = item.lane;
+    return late_watch[n] && item.segment == late_segment[n] && item.turn >= late_first[n] && item.turn <= late_last[n];
+  endfunction
+
+  function automatic bit [TAPS_CHOICES-1:0] kicks_under(slot_result item, logic [31:0] setting, logic [15:0] data);
+    bit [TAPS_CHOICES-1:0] fits;
+    bit limited;
+    for (int t = 0; t < TAPS_CHOICES; t++)
+      fits[t] = (kick_value(item.scaled[t], setting[15:0], setting[20:16], limited) === data);
+    return fits;
+  endfunction
+
+  function automatic bit sat_under(slot_result item, int t, logic [31:0] setting);
+    bit limited;
+    void'(kick_value(item.scaled[t], setting[15:0], setting[20:16], limited));
+    return limited;
+  endfunction
+
+  // a watched kick may come from either setting, and it counts for its turn when only one of them fits
+  function automatic bit late_kick_fits(slot_result item, logic [15:0] data);
+    bit [TAPS_CHOICES-1:0] old_fits;
+    bit [TAPS_CHOICES-1:0] new_fits;
+    int n;
+    int index;
+    n = item.lane;
+    old_fits = kicks_under(item, late_old[n], data);
+    new_fits = kicks_under(item, late_new[n], data);
+    if (((old_fits | new_fits) & taps_mask) == '0) return 1'b0;
+    if (item.needs_taps) taps_mask &= old_fits | new_fits;
+    index = item.turn - late_first[n];
+    if ((new_fits & taps_mask) == '0) late_old_kicks[n][index]++;
+    else if ((old_fits & taps_mask) == '0) late_new_kicks[n][index]++;
+    return 1'b1;
+  endfunction
+
+  // whole turns old, then new
+  function automatic void late_verdict(int n);
+    int from;
+    int olds;
+    int news;
+    int errors_before;
+    from = -1;
+    errors_before = errors;
+    for (int turn = late_first[n]; turn <= late_last[n]; turn++) begin
+      olds = late_old_kicks[n][turn - late_first[n]];
+      news = late_new_kicks[n][turn - late_first[n]];
+      if (olds > 0 && news > 0)
+        fail($sformatf("lane %0d turn %0d mixes the old and the new KICK (%0d and %0d kicks)", n, turn, olds, news));
+      else if (olds == 0 && news == 0)
+        fail($sformatf("lane %0d turn %0d has no kick that tells the old KICK from the new", n, turn));
+      else if (news > 0 && from < 0)
+        from = turn;
+      else if (olds > 0 && from >= 0)
+        fail($sformatf("lane %0d turn %0d went back to the old KICK", n, turn));
+    end
+    if (from < 0)
+      fail($sformatf("lane %0d KICK %s never applied", n, late_where[n]));
+    else if (from < late_low[n] || from > late_high[n])
+      fail($sformatf("lane %0d KICK %s applies from turn %0d, expected from turn %0d to %0d", n, late_where[n], from,
+                     late_low[n], late_high[n]));
+    else if (errors == errors_before)
+      note($sformatf("lane %0d KICK %s applies from turn %0d (turn %0d to %0d allowed)", n, late_where[n], from,
+                     late_low[n], late_high[n]));
+    late_watch[n] = 1'b0;
+  endfunction
+
   // the expectation for each number of taps still consistent with the run
   function automatic string kick_text(slot_result item);
     string text;
@@ -536,7 +620,8 @@ module bbfb_tb;
       if (!by_latency) check_latency(n, item, load_fs - item.adc_fs);
       dac_reset_seen[n] = 1'b0;
     end
-    if (!kick_fits(item, data)) fail($sformatf("lane %0d kick %h, expected %s at %s", n, data, kick_text(item), item_text(item)));
+    if (late_watched(item) ? !late_kick_fits(item, data) : !kick_fits(item, data))
+      fail($sformatf("lane %0d kick %h, expected %s at %s", n, data, kick_text(item), item_text(item)));
     kicks_checked++;
     dac_in_stream[n] = 1'b1;
     dac_last_segment[n] = item.segment;
@@ -607,6 +692,12 @@ module bbfb_tb;
       expected = item.record;
       expected[1] = item.sat[t];
       fits[t] = (expected === data);
+      if (late_watched(item)) begin
+        expected[1] = sat_under(item, t, late_old[item.lane]);
+        fits[t] |= (expected === data);
+        expected[1] = sat_under(item, t, late_new[item.lane]);
+        fits[t] |= (expected === data);
+      end
     end
     if ((fits & taps_mask) == '0) return 1'b0;
     if (item.needs_taps) taps_mask &= fits;
@@ -1606,6 +1697,84 @@ module bbfb_tb;
     end
     wait_turns(2);
     check_lanes(4'hF);
+    late_settings();
+    check_lanes(4'hF);
+  endtask
+
+  // close after the last kicks are out
+  task automatic late_close(int n);
+    if (!late_watch[n]) return;
+    while (model.lanes[n].turn * SLOTS + model.lanes[n].slot < (late_last[n] + 1) * SLOTS + 10) @(posedge adc_clk[n]);
+    late_verdict(n);
+  endtask
+
+  // KICK of lane n, negated, with the request raised at a falling edge of cfg_clk in slot 'slot' or one of
+  // the two after it. The write bypasses reg_write, whose checks keep settings away from the turn boundary.
+  task automatic late_write(int n, int slot);
+    logic [31:0] unused;
+    int turn;
+    int prior_slot;
+
+    late_close(n);
+    forever begin
+      @(negedge cfg_clk);
+      if (track[n] == LANE_RUN && (model.lanes[n].slot - slot + SLOTS) % SLOTS <= 2) break;
+    end
+
+    // the lane may not have popped the sample of the slot that the bench sees last
+    turn = model.lanes[n].turn;
+    prior_slot = model.lanes[n].slot - 1;
+    if (prior_slot < 0) begin
+      prior_slot = SLOTS - 1;
+      turn--;
+    end
+    late_old[n] = model.lanes[n].held[REG_KICK];
+    late_new[n] = {late_old[n][31:16], -late_old[n][15:0]};
+    late_segment[n] = model.lanes[n].segment;
+    late_first[n] = turn;
+    late_last[n] = turn + LATE_TURNS - 1;
+    late_low[n] = turn + 1;
+    for (int k = 0; k < LATE_TURNS; k++) begin
+      late_old_kicks[n][k] = 0;
+      late_new_kicks[n][k] = 0;
+    end
+    late_watch[n] = 1'b1;
+    cfg_access(1'b1, lane_addr(n, REG_KICK), late_new[n], unused, 1'b1);
+    apply_write(lane_addr(n, REG_KICK), late_new[n]);
+
+    // the write reached the lane at the acknowledge or before it
+    late_high[n] = model.lanes[n].turn + ((model.lanes[n].slot >= SLOTS - 2) ? 2 : 1);
+    late_last[n] = late_high[n] + 1;
+    if (late_last[n] - late_first[n] >= LATE_TURNS) begin
+      fail($sformatf("bench: KICK write to lane %0d took too long", n));
+      late_last[n] = late_first[n] + LATE_TURNS - 1;
+    end
+    late_where[n] = $sformatf("requested after slot %0d of turn %0d and acknowledged in slot %0d of turn %0d",
+                              prior_slot, turn, model.lanes[n].slot, model.lanes[n].turn);
+  endtask
+
+  task automatic late_settings();
+    int starts [4] = '{117, 118, 119, 0};
+
+    // mid-turn writes
+    late_write(0, 30);
+    late_write(1, 60);
+    late_write(2, 30);
+    late_write(3, 60);
+
+    // writes around the turn boundary, two per lane
+    for (int round = 0; round < 8; round++) late_write(round % 4, starts[(round + round / 4 * 2) % 4]);
+
+    for (int n = 0; n < 4; n++) late_close(n);
+  endtask
+
+  task automatic test_late_settings();
+    // every slot filled, so that every turn has kicks near its end
+    for (int n = 0; n < 4; n++) lane_settings[n][REG_MASK0 + 3] = 32'h00FF_FFFF;
+    bring_up(4'hF, 0, 7);
+    wait_turns(2);
+    late_settings();
+    check_lanes(4'hF);
   endtask
 
   task automatic test_framing();
@@ -1859,6 +2028,7 @@ module bbfb_tb;
       "backpressure": test_backpressure();
       "gaps": test_gaps();
       "settings": test_settings();
+      "late_settings": test_late_settings();
       "framing": test_framing();
       "adc_reset": test_adc_reset();
       "dac_reset": test_dac_reset();
