@@ -196,20 +196,25 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/.stamp/route
 	$(call run,$*,7_route,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/route.tcl)
 
 # The last violations are repaired on the routed database, against extracted parasitics.
+# A level that skips one of these stages copies its database, and Tcl's copy
+# keeps the old date, so each stage's database is touched once it is written.
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/.stamp/eco
 	$(call run,$*,7_eco_shift,ECO_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco.tcl)
 	$(call run,$*,7_eco,ECO_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco.tcl)
+	@touch $@
 
 # Hold misses left by the ECO's routing go to a slower flavour of their launching register.
 $(BUILD)/%/7_swap.odb: $(BUILD)/%/.stamp/swap
 	$(call run,$*,7_swap_shift,SWAP_MODE=shift $(OPENROAD) flow/pnr/eco_swap.tcl)
 	$(call run,$*,7_swap,SWAP_MODE=func $(OPENROAD) flow/pnr/eco_swap.tcl)
+	@touch $@
 
 # The shift balance of a level's clock trees is trimmed on the routed database,
 # and hold is mended in both modes, shift first.
 $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
 	$(call run,$*,7_trim_shift,TRIM_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
 	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	@touch $@
 
 $(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/.stamp/final
 	$(call run,$*,8_final,$(OPENROAD) flow/pnr/final.tcl)
