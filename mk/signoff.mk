@@ -48,14 +48,15 @@ check-level-shares-bad:
 	@grep '^FAIL bbfb_lane: SLVT' $(CHECKS)/level_shares_slvt/level_shares.log
 
 # The top's abstract and timing views, written from the routed top one corner
-# a session, as the lane's are.
-$(TOP)/.stamp/abstract: $(TOP)/8_final.odb $(lane_views) flow/pnr/abstract.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/constraints/bbfb_views.sdc flow/constraints/common.sdc FORCE
+# a session, as the lane's are. The top's abstract leaves M7 open outside the
+# top's own M7 wires, for the chip's routes over the block.
+$(TOP)/.stamp/abstract: $(TOP)/8_final.odb $(lane_views) flow/pnr/abstract.tcl flow/pnr/abstract_top_lef.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/constraints/bbfb_views.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 top_views := $(TOP)/bbfb.lef $(TOP)/bbfb_ss.lib $(TOP)/bbfb_tt.lib $(TOP)/bbfb_ff.lib
 
 $(top_views) &: $(TOP)/.stamp/abstract
-	$(call run,bbfb,abstract_lef,STAGE=8_final $(OPENROAD) flow/pnr/abstract.tcl)
+	$(call run,bbfb,abstract_lef,STAGE=8_final $(OPENROAD) flow/pnr/abstract_top_lef.tcl)
 	$(call run,bbfb,abstract_ss,STAGE=8_final CORNER=SS $(OPENROAD) flow/pnr/abstract.tcl)
 	$(call run,bbfb,abstract_tt,STAGE=8_final CORNER=TT $(OPENROAD) flow/pnr/abstract.tcl)
 	$(call run,bbfb,abstract_ff,STAGE=8_final CORNER=FF $(OPENROAD) flow/pnr/abstract.tcl)
