@@ -8,6 +8,7 @@ bbfb,exceptions,15
 bbfb,hold_slack_ns,0.003553
 bbfb,max_delays_ns,10.7778
 bbfb,period_ns,0.888889
+bbfb,power_mw,186.852
 bbfb,setup_slack_ns,0.002109
 bbfb,synth_cells,10118
 bbfb,timed_endpoints,15205

@@ -13,15 +13,19 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-The design is **not signed off**: the top's sign-off is SIGNOFF OPEN, with only power and IR open because they stop on a locked entry that misstates the design, and flat timing across the hierarchy misses by a few ps.
-Both levels were rebuilt from an empty build folder by the flow of commit e4b8870, and `make signoff` ran to the end on them.
-The lane gives SIGNOFF PASS (27 checks passed, 6 not applicable), with the same figures as before.
-The top passes every other check of `signoff run signoff/bbfb.toml`: routing, DRC and LVS clean, setup and hold met in both modes at SS, TT and FF, and no slew or load miss.
-The run in `make signoff` gave SIGNOFF FAIL only because the pending rows for slack and electrical still stood with nothing failing under them, and because it ran beside the lane's run (levels); with those rows removed, a full run of the top after the lane's (`signoff run signoff/bbfb.toml`) gives SIGNOFF OPEN: 28 checks passed, power and IR open.
-Power and IR are open because the locked power limits give fakeram7_128x64 a power at the top, where that macro does not stand (it sits only inside the lanes).
-Each open item stands in `signoff/pending` with its figure; `runs/top-third-pass.rst` has the runs.
-The hand-off views of both levels (`make abstract-top`, `make handoff`) are built from these databases.
-CI passed in a fresh clone with an empty HOME (16 of 16) on commit 0041b20; the later commits change only stages that CI does not run (routing, ECO, trim), `make signoff` and the documents, and CI was not run on them.
+Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870 and signed off at commit 204e0c8 (see `runs/boundary-timing.rst`).
+The block is **not signed off**. The lane gives SIGNOFF PASS. The top passes 28 of its checks and fails IR drop (3.29% against 2.0%), the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
+Each stands in `signoff/pending` or below with its figure and cause.
+
+| level | verdict | run |
+|---|---|---|
+| `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --record` at commit 204e0c8 |
+| `bbfb` | SIGNOFF FAIL, 28 checks passed, failed: ir (the pending row was added after the run) | `signoff run signoff/bbfb.toml -j 14 --record` at commit 204e0c8, after the lane's |
+
+The top's power limits now give a power to the tap macros alone, so its power and IR checks run. Power passes; IR passed at 1.19% in a run of those two checks alone, where the lanes drew no current, and fails at 3.29% in the full run, where each lane draws its own run's power.
+The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
+`make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the sign-off runs above and each project check were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
+CI was last seen to pass on commit 0041b20.
 
 ### RTL freeze
 
@@ -31,33 +35,38 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 The outline that the 52% starting utilization of the lanes gives is 507.276 x 263.250 um (133,540 um2, 1.93:1), with the long side facing south.
 Each lane is 118.692 x 181.980 um.
+Both outlines are goals of the sign-off limits.
 
 ### Targets
 
+Figures come from the two sign-off runs above and from the project checks run on their outputs, all at commit 204e0c8 on the databases of the flow of commit e4b8870.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | PASS | lane sign-off run in `make signoff`, flow of commit e4b8870 |
-| top sign-off | SIGNOFF PASS | OPEN: 28 checks pass; open: power and ir (locked entry) | full top sign-off run after `make signoff`, flow of commit e4b8870 |
+| lane sign-off | SIGNOFF PASS | PASS | lane sign-off run |
+| top sign-off | SIGNOFF PASS | FAIL: 28 checks pass; ir fails (missed) | top sign-off run |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
-| core clock, top | 1.125 GHz at SS with 5% OCV | top setup +2.1 ps at SS in sign-off; flat -2.6 ps at SS (2 endpoints inside the lanes, missed) | top sign-off run, `make check-flat-timing` |
+| core clock, top | 1.125 GHz at SS with 5% OCV | top +2.1 ps at SS; flat -2.6 ps at SS on 2 tap return endpoints (missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
-| hold, top and flat | met in both modes at SS, TT and FF | top func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); top shift +3.6 ps (FF), +12.2 ps (TT), +10.9 ps (SS); flat func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); flat shift -10.4 ps (FF, 34 output ports), +10.0 ps (TT), -2.7 ps (SS, 2 endpoints) | top sign-off run and `make check-flat-timing` |
-| throughput | 9 core cycles per kick | 9.0 | lane sign-off run, bench workload |
-| lane latency | 64 ns | 31.1 to 45.3 ns over 162 phase points, unchanged after each lone converter reset (RTL simulation) | `make check-latency`, commit df83e59 |
-| core_clk insertion, lane pin | 350 ps | 304.1 to 338.7 ps at SS over 3,698 registers | `scripts/flat_timing.sh bbfb_lane` on the lane sign-off run |
+| hold, top | met in both modes at SS, TT and FF | func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); shift +3.6 ps (FF), +12.2 ps (TT), +10.9 ps (SS) | top sign-off run |
+| hold, flat | met in both modes at SS, TT and FF | func +2.0 ps (FF), +12.2 ps (TT), +17.8 ps (SS); shift +3.6 ps (FF), +10.0 ps (TT), -2.7 ps (SS, 2 endpoints, missed) | `make check-flat-timing` |
+| throughput | 9 core cycles per kick | 9.0 | both sign-off runs, bench workload |
+| lane latency | 64 ns | 31.1 to 45.3 ns over 162 phase points, unchanged after each lone converter reset (RTL simulation) | `make check-latency` |
+| core_clk insertion, lane pin | 350 ps | 277.4, 267.2, 265.9 and 285.6 ps at SS for lanes 0 to 3, in place, with 59.3, 10.1, 4.0 and 107.2 ps of the top's wire ahead of each pin | `make check-flat-timing` |
 | core_clk insertion, block port | 595 ps | 434.7 to 522.4 ps at SS over 17,009 registers | `make check-flat-timing` |
 | core_clk skew, lane / across | 80 ps / 100 ps | lane 34.6 ps at SS; across top and lanes 87.7 ps | `make check-flat-timing` |
 | converter clocks | skew 80 ps, insertion 350 ps | ADC 6.0 ps / up to 111.1 ps, DAC 2.2 ps / up to 93.3 ps at SS from the block ports | `make check-flat-timing` |
-| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 9.25% (2,836 cells), block 5.50% | `make check-level-shares` on both final databases |
+| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 9.25% (2,836 cells), block 5.50% | `make check-level-shares` |
 | SLVT share | 35% | lane 6.08%, top 10.32%, block 6.49% | `make check-level-shares` |
 | placed cells | about 111,000 | lane 36,808, top 15,760, block 162,992 (taps and fill left out) | `make check-level-shares`; see below |
 | SRAM macros | 28 | 28 | RTL |
 | starting utilization, lanes | 52% | 51.9% | lane floorplan |
 | top channels | 12 um | 10.0 um | trial placement |
-| outline | about 2:1, long side south | 507.3 x 263.3 um (1.93:1) | top floorplan |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top not measured | lane sign-off run |
-| power | | lane 39.7 mW at TT on the workload, of which 29.0 mW in the SRAMs (estimate: typical-only SRAM models) | lane sign-off run |
-| DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | lane and top sign-off runs in `make signoff` |
+| outline | about 2:1, long side south | 507.3 x 263.3 um (1.93:1), lane 118.7 x 182.0 um | both sign-off runs (goals) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 3.29% VDD, 3.28% VSS at the node of `u_lane_0`, 1.21% at the top's own cells (missed) | both sign-off runs |
+| power | | lane 39.7 mW, block 186.9 mW (the top alone 27.9 mW) at TT on the workload (estimate: typical-only SRAM models) | both sign-off runs, and a power run of the top alone |
+| DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | both sign-off runs |
+| hand-off views | read back within 10 ps of flat timing | views better than flat by up to 39.5 ps (func) and 98.2 ps (shift) at SS on clocked ports (missed) | `make check-handoff` |
 
 The cell count is over the plan.
 The first synthesis counted 142,726 cells at TAPS 32 and 139,798 at TAPS 24, so TAPS is set to 24, the legal value nearest the planned size, and the planned size is corrected to about 32,600 cells a lane and 10,400 at the top at synthesis.
@@ -67,14 +76,14 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 
 ### Open items
 
-* Flat timing across the hierarchy misses by a few ps where the top's and the lane's own sign-off runs meet their limits: setup -2.6 ps at SS on two paths inside lanes 0 to 2 (receive FIFO to estimator, +16.8 ps in the lane alone), shift hold -2.7 ps at SS on two `rec_data` paths into the estimate queue, and shift hold -10.4 ps at FF on 34 of the top's output ports (`cfg_rdata`, `scan_out`), whose cause is not yet traced. The flat script counts a lane's insertion from the top's cell driving the lane pin, so lane 3 reads 392.9 ps against 350 ps (338.7 ps from its own pin).
-* The power and IR checks of the top stop on a locked entry that gives a power to fakeram7_128x64, which stands only inside the lanes.
-* The top's sign-off in `make signoff` ran beside the lane's, so its levels check found no finished lane run; `make signoff` now runs the lane first, and has not been run again since that change. The full top run that followed the lane's passed levels.
-* `make signoff` ran to the end on this build (14 of its steps passed; top sign-off and flat timing failed as above), but an edit of its script during the run made it skip three steps: the flat timing bad case and both level-share steps. Those were run by hand afterwards (`make check-flat-timing-bad`, `make check-level-shares`, `make check-level-shares-bad`), and each behaved as it should. The build had started from an empty folder with the flow of commit e4b8870, not from a fresh clone.
-* The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner (sign-off took `u_estimate_queue.g_capture[0].value[0]` at SS and a tap-store register at TT); the trim repairs the shift ports 15 ps past zero to cover it. On the second pass, a session with SS alone read SS shift hold +13.8 ps where sign-off read -24.7 ps; that difference was not traced.
+* Flat timing misses on four endpoints (pending row `flat-timing`). Setup at SS misses by 2.6 and 0.8 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets by 35.0 and 80.1 ps. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. At SS 1,737 of the lane's 1,856 input pins see more than 100 ps, because the lane's views set no transition limit. Shift hold at SS misses by 2.7 ps on two `rec_data` paths into the estimate queue, where the view's clock-to-output arc is 14 ps later than the flat path; that is not yet traced. The second pass missed it by 42.8 ps and the third by 2.6 ps, both on the tap return; the fix below needs a new pass of both levels, so it stays pending with these figures.
+* The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone. Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425 ps apart).
+* Both misses have one fix, for the next pass: a transition limit on the lane's inputs in its views and the same transition in its constraints, views whose check arcs carry the level's OCV, and the top repaired to them. A trial with a 100 ps limit added 1,845 buffers on 764 nets of the routed top on the placement estimate. A clock buffer beside the `core_clk` pin of lanes 0 and 3 would remove 59.3 and 107.2 ps of wire there.
+* The top's static IR drop is 3.29% on VDD and 3.28% on VSS against 2.0% (pending row `bbfb:ir`), worst at the node of `u_lane_0` once each lane draws its own run's 39.7 mW; the top's own cells see at most 1.21%. Over each lane the top reaches the lane's 42 M6 straps from its M9 straps through only 24 M7-to-M8 and 126 M6-to-M7 via arrays between the M7 bands, and the analysis puts each lane's whole current on one node at the lane's centre. The top's grid over the lanes needs more via stacks, which the next pass must fit between the reserved M7 bands. The supply is taken over the full length of the 20 M9 straps rather than from bumps.
+* The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner; the trim repairs the shift ports 15 ps past zero to cover it.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
 * The testbench cannot run TAPS 32, since it does not override parameters; only the built TAPS of 24 is simulated.
-* The order-free case of a lane setting written in the last two slot times of a turn is not exercised by the testbench.
+* The order-free case of a lane setting written near the turn boundary is checked only within the two turns that the interface allows, because the interface gives no latency for the register port; only mid-turn writes are checked to one exact turn, and only `KICK` is written near the boundary.
 * Mutants that no port can show stay as survivors: the turn counter's bit 11 (2048 turns), the scan-mode reset bypass, the transmit FIFO's full flag (the locked 9:1 clocks keep it at about 3 entries), history bits above TAPS 24 and resets that a start always overrides.
   The lane sequencer's `record_slot` loaded on every cycle but step 8 (mutant of rtl/lane/lane_sequencer.sv line 236) is one of them: the record is read only at step 1 with `record_valid` set, one cycle after the pop that follows step 8, and the sampled slot does not change between those two edges; a change of POP_CYCLE stops the lane and clears `record_valid` first.
   A k-induction proof on a miter of the lane's register block, sequencer and estimate stage with both versions of that register found `rec_data` and `rec_valid` equal in every cycle; the miter is not part of the repository.
@@ -94,7 +103,9 @@ It runs the sign-off command on the sources at both levels (design rules, testbe
 | `make abstract-lane`, `make abstract-top` | LEF abstract and Liberty views (SS, TT, FF, one session each) of a level |
 | `make signoff` | both levels from the sources to GDS, `signoff run` at both levels, then every project check below with its bad case |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of each level, in `build/handoff/` |
-| `make check-flat-timing`, `make check-level-shares` | flat timing and clock figures across the hierarchy, hold-repair and SLVT shares (with `-bad` cases) |
+| `make check-handoff`, `make check-top-abstract` | read-back of the top's hand-off views against flat timing (with its `-bad` case), and the top's abstract written and read back on its own |
+| `make check-flat-timing`, `make check-level-shares` | flat timing and clock figures across the hierarchy, hold-repair and SLVT shares (with `-bad` cases, and `check-flat-timing-references-bad`, `check-clock-pin-split-bad`) |
+| `python3 scripts/release_figures.py` | the figures of both sign-off runs and the project checks in one table, `runs/release-figures.csv` |
 | `make ci-flow` | the lane to scan stitching, failing on unconstrained endpoints, unmatched constraints, illegal macros or open supplies |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and settings check, and its bad case |
 | `make check-four-state`, `make check-latency` | four-state reset check and lane latency check (with `-bad` cases) |
