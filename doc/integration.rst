@@ -1,143 +1,225 @@
 Chadron-BBFB integration notes
 ==============================
 
-``bbfb`` is a hard block in ASAP7, placed unchanged in the feedback chip.
-It holds four copies of the hardened lane ``bbfb_lane`` along its south edge, and the top's logic and tap memories in a strip along its north edge.
-Its function is given in the Chadron-BBFB specification, and its ports and registers in the Chadron-BBFB interface.
+``bbfb`` is a hard block in ASAP7 that the feedback chip places unchanged.
+It holds four copies of the hardened lane ``bbfb_lane`` (``u_lane_0`` to ``u_lane_3``, west to east) along its south edge, and the top's tap store, crossbar, register port and estimate stream in a strip along its north edge.
+The function is given in the Chadron-BBFB specification, and the ports and registers in the Chadron-BBFB interface.
+The limits that the figures below are held to are the specification's (section Budgets).
 
-Hand-off views
---------------
+Every figure on this page comes from the runs below, most of them through the figures that ``scripts/release_figures.py`` collects into ``runs/release-figures.csv``.
+Both levels were built by the flow of commit e4b8870, and every run below was made at commit 204e0c8, except the top's power and IR run, which was made on the same databases with the power limits of commit 9bd78c6.
 
-Every view is built by the Makefile from a clean checkout, for both levels.
+===================== ===================================================================================
+run                   what it is
+===================== ===================================================================================
+lane sign-off         ``signoff run signoff/bbfb_lane.toml``
+top sign-off          ``signoff run signoff/bbfb.toml`` after the lane's, on the routed top, each lane
+                      counted in power and IR with its own run's power
+top power and IR      ``signoff run signoff/bbfb.toml --only power,ir``, which counts the top alone
+flat timing           ``make check-flat-timing`` on both levels' sign-off databases
+level shares          ``make check-level-shares`` on the same databases
+lane latency          ``make check-latency``, an RTL simulation of the lane
+read-back             ``make check-handoff`` on the views of ``make handoff``
+===================== ===================================================================================
 
-============== ========== ===================================================
-view           format     scope
-============== ========== ===================================================
-layout         GDS        ``bbfb``, and ``bbfb_lane`` referenced by it
-abstract       LEF        outline, pins, supply pins and obstructions
-timing model   Liberty    one per corner: SS (0.63 V, 100 C), TT and FF
-netlist        Verilog    routed netlist with scan and clock tree
-parasitics     SPEF       routed layout
-constraints    SDC        ``func`` and ``shift``
-============== ========== ===================================================
+Sign-off status
+---------------
 
-The SRAM models of the PDK have a typical timing view only, which is used at every corner with a 10% derate.
-Every timing figure that includes a macro path is therefore an estimate.
+============= ====================================================== ==============
+level         verdict                                                run
+============= ====================================================== ==============
+``bbfb_lane`` SIGNOFF PASS                                           lane sign-off
+``bbfb``      SIGNOFF FAIL, 28 checks passed, IR drop failed          top sign-off
+============= ====================================================== ==============
 
-Figures
--------
-
-The figures below are taken from the hand-off run and its runs record.
-The limits they are held to are in the specification, section Budgets.
-
-============================================== ===================== =====================
-figure                                         ``bbfb_lane``         ``bbfb``
-============================================== ===================== =====================
-sign-off verdict                               SIGNOFF PASS          not yet run
-outline                                        118.692 x 181.980 um  507.276 x 263.250 um
-setup slack at SS, ``func``                    +16.8 ps              not yet measured
-hold slack, worst of SS, TT and FF, both modes +5.5 ps (FF)          not yet measured
-hold slack at TT, both modes                   +16.4 ps              not yet measured
-hold-repair share of standard-cell area        5.06%                 4.65% after the tree
-SLVT share of cells                            6.08%                 not yet measured
-lane latency, worst phase                      45.3 ns (RTL)
-static IR drop                                 0.22%                 not yet measured
-power, sustained workload, TT                  39.7 mW               not yet measured
-============================================== ===================== =====================
-
-The lane's figures come from its sign-off run, and its latency from the RTL simulation of the latency check.
-The top's outline is its floorplan's, and its hold-repair share is the placement estimate after its clock tree.
-Power and every figure with an SRAM path rest on the typical-only SRAM models and are estimates.
+The block is not signed off.
+The top's static IR drop is over its share (see Power and IR drop), the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps (see Timing), and the Liberty views of the top read its ports better than flat timing does (see Hand-off views).
 
 Outline and pins
 ----------------
 
-The outline is 507.276 by 263.250 um, with the long side facing south.
-The converter ports of lane n (``adc_*_n``, ``dac_*_n`` and their clocks and resets) are on the south edge below ``u_lane_n``, and lane 0 is at the west.
-Every other port is on the north edge, with ``core_clk`` at the centre.
+============= ========================= =============================================================
+level         outline                   pins
+============= ========================= =============================================================
+``bbfb``      507.276 by 263.250 um     converter ports of lane n on the south edge below
+                                        ``u_lane_n``, every other port on the north edge with
+                                        ``core_clk`` at the centre
+``bbfb_lane`` 118.692 by 181.980 um     converter ports on the south edge, every other pin on the
+                                        north edge
+============= ========================= =============================================================
+
+The long side of the block faces south toward the converters.
 Pin layers and exact positions are those of the LEF abstract.
 
-The port budgets count from the mean clock arrival at the registers behind each port.
+Timing
+------
 
-==================================================== ============= === =======
-ports                                                clock         dir budget
-==================================================== ============= === =======
-``adc_data_n``, ``adc_turn_n``, ``adc_valid_n``      ``adc_clk_n`` in  3.6 ns
-``dac_data_n``, ``dac_valid_n``                      ``dac_clk_n`` out 4.0 ns
-``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` ``cfg_clk``   in  9 ns
-``cfg_ack``, ``cfg_rdata``                           ``cfg_clk``   out 9 ns
-``est_ready``                                        ``core_clk``  in  0.35 ns
-``est_data``, ``est_valid``                          ``core_clk``  out 0.4 ns
-==================================================== ============= === =======
+Setup and hold slack in ps, with extracted parasitics and 5% OCV, from the lane sign-off, the top sign-off and the flat timing run.
+These are estimates, because every level's worst slack is taken over paths through the SRAM macros.
+
+======== ====== ========== ========== ========== ========== ========== ==========
+mode     corner lane setup lane hold  top setup  top hold   flat setup flat hold
+======== ====== ========== ========== ========== ========== ========== ==========
+func     SS     +16.8      +29.0      +2.1       +17.8      -2.6       +17.8
+func     TT     +119.5     +16.4      +175.1     +12.2      +142.1     +12.2
+func     FF     +147.9     +5.5       +265.4     +5.1       +203.3     +2.0
+shift    SS     +2185.4    +29.0      +3099.9    +10.9      +2154.9    -2.7
+shift    TT     +2233.6    +16.4      +3378.9    +12.2      +2196.9    +10.0
+shift    FF     +2260.4    +5.5       +3531.4    +3.6       +2224.0    +3.6
+======== ====== ========== ========== ========== ========== ========== ==========
+
+The flat run counts the block's port budgets from the same registers as the top's sign-off, and misses on 2 endpoints in ``func`` at SS and on 2 in ``shift`` at SS.
+The first are on the tap return into ``u_lane_3/tap_data[189]`` and ``u_lane_0/tap_data[369]``, which the top drives with 334 and 702 ps transitions, more than the lane's views allow for.
+The second are two lane records (``rec_data``) into the estimate queue, where the lane's clock-to-output arc is 14 ps later than the flat path.
+
+============================= =================== ============ ==============
+level                         hold-repair cells   SLVT cells   run
+============================= =================== ============ ==============
+``bbfb_lane``                 5.06% (3,241)       6.08%        level shares
+``bbfb``                      9.25% (2,836)       10.32%       level shares
+block (top and four lanes)    5.50% (15,800)      6.49%        level shares
+============================= =================== ============ ==============
+
+The hold-repair share is of standard-cell area, and the SLVT share is of cells.
 
 Clocks
 ------
 
-============== =========== ==================================================================
-clock          period      source and relation
-============== =========== ==================================================================
-``core_clk``   0.888889 ns chip PLL, locked to the ring RF (9/4 of 500 MHz)
-``adc_clk_n``  8 ns        converter receive interface of lane n, exactly 9 ``core_clk``
-                           periods, locked, any fixed phase
-``dac_clk_n``  8 ns        DAC interface of lane n, exactly 9 ``core_clk`` periods, locked,
-                           any fixed phase
-``cfg_clk``    20 ns       host, asynchronous
-``scan_clk``   5 ns        tester, shift mode only
-============== =========== ==================================================================
+The clock tree figures are in ps at SS in ``func``, from the flat timing run.
+Arrivals count from the block's clock ports.
 
-The chip's ``core_clk`` tree must reach the capture block's registers with the same latency that the block has from its ``core_clk`` port to the estimate-stream registers.
-The 0.4 ns and 0.35 ns budgets of the estimate stream hold only if the two arrivals match.
+========================================================= ========== ========== ========== ==========
+figure                                                    u_lane_0   u_lane_1   u_lane_2   u_lane_3
+========================================================= ========== ========== ========== ==========
+``core_clk`` skew within the lane                         34.6       34.6       34.6       34.6
+``core_clk`` insertion from the lane pin                  277.4      267.2      265.9      285.6
+top's ``core_clk`` wire from its last buffer to the pin   59.3       10.1       4.0        107.2
+``adc_clk_n`` skew                                        6.0        6.0        6.0        6.0
+``adc_clk_n`` insertion from the block port               109.3      108.8      108.9      111.1
+``dac_clk_n`` skew                                        2.2        2.2        2.2        2.2
+``dac_clk_n`` insertion from the block port               91.7       92.2       91.7       93.3
+========================================================= ========== ========== ========== ==========
 
-============== ========= ===================
-corner         plan      measured
-============== ========= ===================
-SS             530 ps    not yet measured
-TT                       not yet measured
-FF                       not yet measured
-============== ========= ===================
+Over all 17,009 ``core_clk`` registers of the block, the skew is 87.7 ps and the insertion from the block port is 434.7 to 522.4 ps.
+A lane pin has no timing node in the flat netlist, so its arrival is placed between the top's buffer and the lane's first clock cell in proportion to the Elmore delays of the two parasitic networks joined at the pin.
 
-After every core reset each lane's slot timer starts at a new phase against the converter clocks.
-Software must then read each lane's ``PHASE`` register and write ``POP_CYCLE`` and ``TX_CYCLE`` by the rule in the specification, section Receive and sequencing.
-The lane starts at the next turn marker, and its latency stays fixed until the next core reset.
+The port budgets of the estimate stream (0.4 ns out, 0.35 ns in) count from the mean ``core_clk`` arrival at the top's own registers, not from the ``core_clk`` port.
+The chip's ``core_clk`` tree must therefore reach the capture block's registers with the latency below, measured from the block's ``core_clk`` port, at each corner.
 
-Resets
-------
+====== ========================== ===================================== ==============
+corner mean ``core_clk`` arrival   largest offset of a port register     run
+====== ========================== ===================================== ==============
+SS     455.8 ps                   28.8 ps                               top sign-off
+TT     349.3 ps                   24.4 ps                               top sign-off
+FF     294.0 ps                   21.6 ps                               top sign-off
+====== ========================== ===================================== ==============
 
-Each clock domain has its own active-low reset, which may be asserted asynchronously and in any order.
-The minimum length and the effect of each reset are given in the Chadron-BBFB interface, section Resets.
-Every clock must run while a reset is asserted, because the minimum lengths count cycles of the slowest clock that must see the reset.
+The port registers are those behind ``est_data``, ``est_valid`` and ``est_ready``.
+These arrivals are midway between the early and the late arrival at each register.
 
-Power
------
+Lane latency
+------------
 
-The block has one supply (``VDD``) and one ground (``VSS``), and its supply pins are the straps of its M8 and M9 mesh.
-The top's static IR drop is computed with each rail fed from a bump array of 50 um pitch over the whole block.
-This is an assumption about the chip, and a chip that feeds the block otherwise must check the top's share of 2.0% again.
+From the ADC edge that writes a sample to the DAC edge that loads its kick, the lane latency is 31.1 to 45.3 ns over a sweep of 162 converter phase points (lane latency run).
+At every point the latency is unchanged after a lone reset of each converter domain.
+The figure holds once software has set ``POP_CYCLE`` and ``TX_CYCLE`` by the placement rule of the specification (section Receive and sequencing), which must be done again after every core reset.
+
+Power and IR drop
+-----------------
+
+Power is taken on the testbench's sustained workload in ``func`` at TT.
+The top's sign-off counts each lane with its own run's power.
+
+============================= ========== ====================== ====================================
+level                         power      of which SRAM macros   run
+============================= ========== ====================== ====================================
+``bbfb_lane``, each           39.7 mW    29.0 mW                lane sign-off
+``bbfb`` alone                27.9 mW    20.7 mW                top power and IR
+block (top and four lanes)    186.9 mW                          top sign-off
+============================= ========== ====================== ====================================
+
+The static IR drop is judged at the typical supply of 0.70 V.
+The feed is the set of shapes that the analysis held at the supply for each rail.
+
+============= ==== ================ ========================================================== ==================
+level         rail worst drop       feed                                                       run
+============= ==== ================ ========================================================== ==================
+``bbfb_lane`` VDD  0.22% (1.51 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
+``bbfb_lane`` VSS  0.22% (1.53 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
+``bbfb``      VDD  3.29% (23.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VSS  3.28% (23.0 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+============= ==== ================ ========================================================== ==================
+
+The top's figure is over its 2.0% share, and the block is not signed off on it.
+The worst drop is at the node that carries the whole current of ``u_lane_0`` (the analysis puts each lane's current on one node at its centre), while the top's own cells see at most 1.21%.
+Over each lane the top reaches the lane's M6 straps from M9 through few via arrays, which the next release is to add to.
+The top's run also holds each M9 strap at the supply over its whole length, a more favourable feed than the bump array of 50 um pitch per rail that the specification assumes, so a chip that feeds the block through bumps must check the drop again.
 
 Routing over the block
 ----------------------
 
-A third of the M7 tracks is kept free for the chip's RF-timing buses.
-The free tracks lie in evenly spaced north-south bands that together cover a third of the block's width, and chip routes may cross the block on M7 inside those bands.
-The band positions are fixed by the top's floorplan and are not yet measured from a routed layout.
-Outside the bands the block uses M1 to M7 for signals and M8 and M9 for power.
+The chip keeps a third of the M7 tracks over the block for its RF-timing buses.
+The block's LEF blocks M7 only where the block's own M7 wires run, so chip routes may use any other M7 track over the block.
+M8 and M9 carry only the block's power mesh, whose supply pins the LEF shows.
 
-Scan
-----
+On the released top the LEF blocks 3.71% of the outline on M7, in 721 rectangles over 863 of the 7,926 M7 tracks, and nothing in the 14 reserved bands (12 um wide at a 36 um pitch).
+M1 to M6 are blocked over the whole outline, and VDD and VSS are pins on M8 (11 shapes each) and M9 (20 each).
 
-=============== ===== ==========================================================================
-port            width function
-=============== ===== ==========================================================================
-``scan_clk``    1     shift clock, 200 MHz
-``scan_mode``   1     selects ``scan_clk`` at every clock root
-``scan_en``     1     shift enable
-``scan_in``     56    chain inputs, chains 0 to 7 in the top, 8+12n to 19+12n in lane n
-``scan_out``    56    chain outputs
-=============== ===== ==========================================================================
+Resets
+------
 
-In ``shift`` both ``scan_mode`` and ``scan_en`` are held at 1 and only ``scan_clk`` runs, and in ``func`` both are held at 0.
-The functional constraints also take ``scan_in`` as held at 0 in ``func``, so the chip must tie the chain inputs low outside test.
-In ``shift`` the functional clocks must be held low and every reset inactive.
-Each chain holds at most 360 flops within one clock tree, with a lockup latch wherever it must cross trees.
-At placement (runs record, trial placement) the lane chains hold at most 324 flops, with two lockup latches in the chain that joins the ADC and DAC trees, and the top's own chains hold at most 317 flops.
-Capture mode is not signed off.
+Each clock domain has its own active-low reset, which may be asserted asynchronously and in any order, and is released through a synchronizer in its own domain.
+
+================ ============= ==========================
+reset            clock         edge
+================ ============= ==========================
+``core_rst_n``   ``core_clk``  north
+``cfg_rst_n``    ``cfg_clk``   north
+``adc_rst_n_n``  ``adc_clk_n`` south, below ``u_lane_n``
+``dac_rst_n_n``  ``dac_clk_n`` south, below ``u_lane_n``
+================ ============= ==========================
+
+Every clock must run while a reset is asserted, because each minimum length counts cycles of the slowest clock that must see that reset.
+The minimum lengths and the effect of each reset are given in the Chadron-BBFB interface, section Resets.
+In ``shift`` every reset must be held inactive.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views of each level into ``build/handoff/``.
+
+============== ======================= ==================================================================
+view           files                   notes
+============== ======================= ==================================================================
+layout         GDS                     the SRAM cells are empty, because the PDK has no layout for them
+abstract       LEF                     outline, pins, M7 obstructions and supply pins
+timing model   Liberty at SS, TT, FF   one corner a session, without the clock port's driving cell
+netlist        Verilog                 routed, with scan chains and clock trees
+parasitics     SPEF at SS, TT, FF      one extraction, because the PDK has one set of RC rules
+constraints    SDC                     ``func`` and ``shift``
+============== ======================= ==================================================================
+
+The GDS of each level is the one that its sign-off run read.
+The top's views were read back as a chip reads them (``make check-handoff``): the block placed as a macro in a one-instance wrapper with its LEF and Liberty, timed with the hand-off SDC, and each port's slack compared with flat timing of both levels' routed netlists.
+Every port is present in both, but the views read the ports better than flat timing does, so they are optimistic and must not be used alone for the chip's sign-off at the block's boundary.
+
+====== ====== ==================== ==================== ====================
+mode   corner worst setup (ps)     worst hold (ps)      ports over 10 ps
+====== ====== ==================== ==================== ====================
+func   SS     425.0 (core_rst_n)   33.5 (est_ready)     276 of 538
+func   TT     336.6 (core_rst_n)   22.8 (est_ready)     200 of 538
+func   FF     289.0 (core_rst_n)   17.3 (est_ready)     186 of 538
+shift  SS     98.2 (scan_in[37])   58.9 (scan_in[6])    622 of 802
+shift  TT     70.6 (scan_in[34])   43.3 (scan_in[6])    587 of 802
+shift  FF     56.1 (scan_in[52])   34.1 (scan_in[6])    468 of 802
+====== ====== ==================== ==================== ====================
+
+The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the clocked ports setup differs by up to 39.5 ps at SS.
+The views are written by OpenSTA's ``write_timing_model``, which sets the derates aside, so their setup and hold arcs leave out the block's own 5% OCV, and each clock-to-output arc is the latest arrival alone.
+
+Estimates
+---------
+
+The SRAM macros of the PDK have a typical timing view only, which sign-off uses at every corner with a 10% derate.
+Every figure that rests on these models is an estimate: the slack figures, the Liberty views of both levels, power and IR drop.
+The hold-repair and SLVT shares and the lane latency do not rest on them.

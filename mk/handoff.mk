@@ -17,3 +17,12 @@ check-top-abstract:
 	@mkdir -p $(HANDOFF_CHECK)
 	LEVEL=bbfb BUILD_DIR=$(TOP) LANE_DIR=$(LANE) LEF_OUT=$(HANDOFF_CHECK)/bbfb.lef \
 	  $(OPENROAD) flow/pnr/abstract_top_lef.tcl 2>&1 | tee $(HANDOFF_CHECK)/abstract_top_lef.log
+
+# figures of both sign-off runs and the project checks, for the integration notes
+.PHONY: release-figures check-release-figures-bad
+release-figures:
+	python3 scripts/release_figures.py runs/release-figures.csv
+
+# The collector must refuse a sign-off report with a figure taken out.
+check-release-figures-bad:
+	python3 tests/cases/release_figures_missing.py

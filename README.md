@@ -24,8 +24,13 @@ Each stands in `signoff/pending` or below with its figure and cause.
 
 The top's power limits now give a power to the tap macros alone, so its power and IR checks run. Power passes; IR passed at 1.19% in a run of those two checks alone, where the lanes drew no current, and fails at 3.29% in the full run, where each lane draws its own run's power.
 The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
-`make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the sign-off runs above and each project check were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
+Every project check was run on the outputs of these two runs, each with its bad case, and all pass but flat timing and the read-back of the hand-off views: both levels' floorplan checks, the shift simulation through all 12 chains of the lane and 56 of the top, the four-state reset check, the lane latency, the level shares and the flat timing's bad cases.
+`make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the sign-off runs and the checks were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
 CI was last seen to pass on commit 0041b20.
+
+The hand-off views of both levels (`make handoff`) are built from these databases, and the GDS of each is the one its sign-off run read.
+The top's LEF leaves M7 open outside the top's own M7 wires (3.71% of the outline blocked, none of the reserved bands).
+`doc/integration.rst` gives the integrator every figure of this release with the run it comes from.
 
 ### RTL freeze
 
