@@ -71,6 +71,13 @@ step "four-state check refuses an unreset register" make check-four-state-bad
 step "lane latency" make check-latency
 step "latency check refuses a placement against the rule" make check-latency-bad
 
+# hand-off views and their read-back
+step "hand-off views" make handoff
+step "hand-off views read back against flat timing" make check-handoff
+step "read-back refuses a slowed arc" make check-handoff-bad
+step "release figures" make release-figures
+step "release figures refuse a missing figure" make check-release-figures-bad
+
 echo "=== summary"
 printf '%s\n' "${results[@]}"
 for name in bbfb_lane bbfb; do
