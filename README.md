@@ -85,6 +85,8 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone. Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425 ps apart).
 * Both misses have one fix, for the next pass: a transition limit on the lane's inputs in its views and the same transition in its constraints, views whose check arcs carry the level's OCV, and the top repaired to them. A trial with a 100 ps limit added 1,845 buffers on 764 nets of the routed top on the placement estimate. A clock buffer beside the `core_clk` pin of lanes 0 and 3 would remove 59.3 and 107.2 ps of wire there.
 * The top's static IR drop is 3.29% on VDD and 3.28% on VSS against 2.0% (pending row `bbfb:ir`), worst at the node of `u_lane_0` once each lane draws its own run's 39.7 mW; the top's own cells see at most 1.21%. Over each lane the top reaches the lane's 42 M6 straps from its M9 straps through only 24 M7-to-M8 and 126 M6-to-M7 via arrays between the M7 bands, and the analysis puts each lane's whole current on one node at the lane's centre. The top's grid over the lanes needs more via stacks, which the next pass must fit between the reserved M7 bands. The supply is taken over the full length of the 20 M9 straps rather than from bumps.
+* The hand-off SDC holds the block's port constraints and clock groups, but not the lanes' own crossing exceptions, so a flat read of the hand-off netlists with it alone shows the lanes' synchronizer paths as failing (-308 ps setup at SS). Port slacks are not affected.
+* The arrival at a lane's clock pin is put between the top's buffer and the lane's first clock cell in proportion to their Elmore delays (`scripts/clock_pin_split.py`), an estimate of the split of the wire's delay; the SPEF carries no receiver pin capacitance, which moves the split by at most 0.004.
 * The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner; the trim repairs the shift ports 15 ps past zero to cover it.
 * The SRAM cells are empty in the GDS, because the kit has no layout for them.
 * The testbench cannot run TAPS 32, since it does not override parameters; only the built TAPS of 24 is simulated.
