@@ -119,7 +119,7 @@ Every other figure of both levels is as in the third pass: top setup +2.1 ps at 
 The block draws 186.9 mW on the workload at TT.
 
 The worst drop sits on the node that carries ``u_lane_0``'s whole current, in the lane's centre, and the four lanes' nodes read 23.1, 18.6, 20.5 and 21.4 mV on VDD; the top's own cells see at most 8.5 mV (1.21%).
-Over lane 0 the top's VDD reaches the lane's 42 M6 straps from five M9 straps through 40 M8-to-M9, 24 M7-to-M8 and 126 M6-to-M7 via arrays, with no M8 strap over the lane.
+Over lane 0 the top's VDD reaches the lane's 42 M6 straps only through the three M7 straps that stand between the reserved bands (36 um apart), so 126 M6-to-M7 and 24 M7-to-M8 via arrays carry the lane's whole current, under 40 M8-to-M9 via arrays to five M9 straps.
 The row ``bbfb:ir`` was added to ``signoff/pending`` after the run.
 
 Next pass
@@ -129,4 +129,4 @@ Next pass
 * Setup and hold arcs of the views that carry the level's own OCV, and a clock-to-output arc that serves hold, or a separate early view.
 * A clock buffer beside the ``core_clk`` pin of lanes 0 and 3, which the top now reaches over 59.3 and 107.2 ps of wire; inside each lane the pin is 92 um from the lane's clock mux.
 * The flow's repair sessions with one corner each where the port reference register differs, so that the trim's 15 ps of port padding can go.
-* More via stacks and M8 straps over the lanes, between the reserved M7 bands, for the top's IR drop.
+* More M7 straps or via stacks over the lanes, between the reserved M7 bands, for the top's IR drop.

@@ -84,7 +84,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * Flat timing misses on four endpoints (pending row `flat-timing`). Setup at SS misses by 2.6 and 0.8 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets by 35.0 and 80.1 ps. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. At SS 1,737 of the lane's 1,856 input pins see more than 100 ps, because the lane's views set no transition limit. Shift hold at SS misses by 2.7 ps on two `rec_data` paths into the estimate queue, where the view's clock-to-output arc is 14 ps later than the flat path; that is not yet traced. The second pass missed it by 42.8 ps and the third by 2.6 ps, both on the tap return; the fix below needs a new pass of both levels, so it stays pending with these figures.
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone. Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425 ps apart).
 * Both misses have one fix, for the next pass: a transition limit on the lane's inputs in its views and the same transition in its constraints, views whose check arcs carry the level's OCV, and the top repaired to them. A trial with a 100 ps limit added 1,845 buffers on 764 nets of the routed top on the placement estimate. A clock buffer beside the `core_clk` pin of lanes 0 and 3 would remove 59.3 and 107.2 ps of wire there.
-* The top's static IR drop is 3.29% on VDD and 3.28% on VSS against 2.0% (pending row `bbfb:ir`), worst at the node of `u_lane_0` once each lane draws its own run's 39.7 mW; the top's own cells see at most 1.21%. Over each lane the top reaches the lane's 42 M6 straps from its M9 straps through only 24 M7-to-M8 and 126 M6-to-M7 via arrays between the M7 bands, and the analysis puts each lane's whole current on one node at the lane's centre. The top's grid over the lanes needs more via stacks, which the next pass must fit between the reserved M7 bands. The supply is taken over the full length of the 20 M9 straps rather than from bumps.
+* The top's static IR drop is 3.29% on VDD and 3.28% on VSS against 2.0% (pending row `bbfb:ir`), worst at the node of `u_lane_0` once each lane draws its own run's 39.7 mW; the top's own cells see at most 1.21%. Over each lane the top reaches the lane's 42 M6 straps only through the three M7 straps that stand between the reserved bands, with 126 M6-to-M7 and 24 M7-to-M8 via arrays, and the analysis puts each lane's whole current on one node at the lane's centre. The top's grid over the lanes needs more via stacks, which the next pass must fit between the reserved M7 bands. The supply is taken over the full length of the 20 M9 straps rather than from bumps.
 * The hand-off SDC holds the block's port constraints and clock groups, but not the lanes' own crossing exceptions, so a flat read of the hand-off netlists with it alone shows the lanes' synchronizer paths as failing (-308 ps setup at SS). Port slacks are not affected.
 * The arrival at a lane's clock pin is put between the top's buffer and the lane's first clock cell in proportion to their Elmore delays (`scripts/clock_pin_split.py`), an estimate of the split of the wire's delay; the SPEF carries no receiver pin capacitance, which moves the split by at most 0.004.
 * The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner; the trim repairs the shift ports 15 ps past zero to cover it.
