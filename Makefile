@@ -14,6 +14,7 @@ export NUM_THREADS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_PYTHON := openroad -python -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash
 STAMP := STAMP_VARS="NUM_THREADS" flow/stamp.sh
 
@@ -186,7 +187,10 @@ $(BUILD)/%/.stamp/swap: $(BUILD)/%/7_eco.odb flow/pnr/eco_swap.tcl flow/pnr/setu
 $(BUILD)/%/.stamp/trim: $(BUILD)/%/7_swap.odb flow/pnr/eco_trim.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/.stamp/final: $(BUILD)/%/7_trim.odb flow/pnr/final.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl FORCE
+$(BUILD)/%/.stamp/grid: $(BUILD)/%/7_trim.odb flow/pnr/grid_eco.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/%/.stamp/final: $(BUILD)/%/7_grid.odb flow/pnr/final.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/.stamp/cts
@@ -214,6 +218,11 @@ $(BUILD)/%/7_swap.odb: $(BUILD)/%/.stamp/swap
 $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
 	$(call run,$*,7_trim_shift,TRIM_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
 	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	@touch $@
+
+# The top's grid over the lanes is thickened on the routed database; a lane copies its database.
+$(BUILD)/%/7_grid.odb: $(BUILD)/%/.stamp/grid
+	$(call run,$*,7_grid,$(OPENROAD_PYTHON) flow/pnr/grid_eco.py)
 	@touch $@
 
 $(BUILD)/%/8_final.odb $(BUILD)/%/8_final.def $(BUILD)/%/8_final.v: $(BUILD)/%/.stamp/final

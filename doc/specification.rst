@@ -378,6 +378,7 @@ The top places M7 routing blockages in evenly spaced north-south bands that toge
 
 The lane grid has M1 rails and M5 and M6 straps, with its supply pins on M6.
 The top grid has M1 rails in the strip and an M8 and M9 mesh, joined to the lanes' M6 straps by via stacks placed between the M7 bands.
+Over the lanes the grid carries five M7 strap pairs in each gap between the reserved bands (one in the middle and two on each side, 4 and 8 um from it) and an M8 strap halfway between each two of the mesh, because each lane draws about 40 mW through them; with one pair a gap the static drop at the lanes was 3.3%.
 
 Clock plan
 ----------

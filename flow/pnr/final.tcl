@@ -1,7 +1,7 @@
 source flow/pnr/setup.tcl
 source flow/settings/${level}_route.tcl
 
-read_db $build_dir/7_trim.odb
+read_db $build_dir/7_grid.odb
 
 # fill
 filler_placement $fill_cells
