@@ -7,7 +7,7 @@ The function is given in the Chadron-BBFB specification, and the ports and regis
 The limits that the figures below are held to are the specification's (section Budgets).
 
 Every figure on this page comes from the runs below, most of them through the figures that ``scripts/release_figures.py`` collects into ``runs/release-figures.csv``.
-Both levels were built by the flow of commit e4b8870, and every run below was made at commit 204e0c8, except the top's power and IR run, which was made on the same databases with the power limits of commit 9bd78c6.
+Both levels were built by the flow of commit e4b8870, and the top's grid over the lanes was thickened by the grid ECO of commit 350223f. The lane's runs were made at commit 204e0c8 and the top's at commit 350223f, except the top's power and IR run, which was made on the third-pass top before the grid ECO with the power limits of commit 9bd78c6.
 
 ===================== ===================================================================================
 run                   what it is
@@ -29,11 +29,12 @@ Sign-off status
 level         verdict                                                run
 ============= ====================================================== ==============
 ``bbfb_lane`` SIGNOFF PASS                                           lane sign-off
-``bbfb``      SIGNOFF FAIL, 28 checks passed, IR drop failed          top sign-off
+``bbfb``      all 28 checks passed (see below)                       top sign-off
 ============= ====================================================== ==============
 
 The block is not signed off.
-The top's static IR drop is over its share (see Power and IR drop), the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps (see Timing), and the Liberty views of the top read its ports better than flat timing does (see Hand-off views).
+The top's run passed every check and gave SIGNOFF FAIL only because a pending row for IR drop, which the grid ECO had cleared, still stood; the row is removed.
+The flat timing across the hierarchy misses on four endpoints by up to 2.7 ps (see Timing), and the Liberty views of the top read its ports better than flat timing does (see Hand-off views).
 
 Outline and pins
 ----------------
@@ -146,14 +147,12 @@ level         rail worst drop       feed                                        
 ============= ==== ================ ========================================================== ==================
 ``bbfb_lane`` VDD  0.22% (1.51 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
 ``bbfb_lane`` VSS  0.22% (1.53 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
-``bbfb``      VDD  3.29% (23.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
-``bbfb``      VSS  3.28% (23.0 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VDD  1.45% (10.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VSS  1.49% (10.4 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
 ============= ==== ================ ========================================================== ==================
 
-The top's figure is over its 2.0% share, and the block is not signed off on it.
-The worst drop is at the node that carries the whole current of ``u_lane_0`` (the analysis puts each lane's current on one node at its centre), while the top's own cells see at most 1.21%.
-Over each lane the top reaches the lane's M6 straps from M9 through few via arrays, which the next release is to add to.
-The top's run also holds each M9 strap at the supply over its whole length, a more favourable feed than the bump array of 50 um pitch per rail that the specification assumes, so a chip that feeds the block through bumps must check the drop again.
+The top's figure counts each lane's current through the top's grid, with the lane's whole current on one node at its centre, and is worst at those nodes.
+The top's run holds each M9 strap at the supply over its whole length, a more favourable feed than the bump array of 50 um pitch per rail that the specification assumes, so a chip that feeds the block through bumps must check the drop again.
 
 Routing over the block
 ----------------------
@@ -162,8 +161,9 @@ The chip keeps a third of the M7 tracks over the block for its RF-timing buses.
 The block's LEF blocks M7 only where the block's own M7 wires run, so chip routes may use any other M7 track over the block.
 M8 and M9 carry only the block's power mesh, whose supply pins the LEF shows.
 
-On the released top the LEF blocks 3.71% of the outline on M7, in 721 rectangles over 863 of the 7,926 M7 tracks, and nothing in the 14 reserved bands (12 um wide at a 36 um pitch).
-M1 to M6 are blocked over the whole outline, and VDD and VSS are pins on M8 (11 shapes each) and M9 (20 each).
+On the released top the LEF blocks 11.93% of the outline on M7, in 825 rectangles over 1,784 of the 7,926 M7 tracks, and nothing in the 14 reserved bands (12 um wide at a 36 um pitch); 6,142 tracks (77.5%) are open over the whole height.
+Most of the blocked M7 is the top's own supply straps over the lanes.
+M1 to M6 are blocked over the whole outline, and VDD and VSS are pins on M8 (39 shapes each) and M9 (20 each).
 
 Resets
 ------

@@ -122,6 +122,36 @@ The worst drop sits on the node that carries ``u_lane_0``'s whole current, in th
 Over lane 0 the top's VDD reaches the lane's 42 M6 straps only through the three M7 straps that stand between the reserved bands (36 um apart), so 126 M6-to-M7 and 24 M7-to-M8 via arrays carry the lane's whole current, under 40 M8-to-M9 via arrays to five M9 straps.
 The row ``bbfb:ir`` was added to ``signoff/pending`` after the run.
 
+Grid over the lanes
+-------------------
+
+The drop sat on the lanes' nodes, and over each lane the top reached the lane's M6 straps only through the one M7 strap pair in the middle of each gap between the reserved bands.
+A static analysis of the routed top with the platform's wire resistances and each lane at 39.7 mW, run outside sign-off to choose the fix, read the drop at the lanes as follows:
+
+=============================================================== ==========
+grid over the lanes                                             VDD drop
+=============================================================== ==========
+as routed: one M7 pair a gap                                    3.38%
+three M7 pairs a gap, 7 um on each side of the middle one       2.15%
+five M7 pairs a gap, 4 and 8 um on each side of the middle one  1.91%
+five M7 pairs a gap and an M8 strap between each two            1.50%
+=============================================================== ==========
+
+The last one is the new stage ``flow/pnr/grid_eco.py`` (``7_grid``, between the trim and the final stage), which adds the straps over the lanes only, clear of the top's M7 wires by 0.3 um and of the bands, with via arrays of the grid's own kinds at every crossing of one net: 100 M7 and 56 M8 straps, 4,200 M6-M7, 1,682 M7-M8 and 259 M8-M9 via arrays, 2 of 52 places left out for the top's M7 wires.
+Signal routing is untouched.
+
+The top's sign-off after the stage passed every check, IR included, and failed only because the pending IR row still stood:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 2968 s
+           fail pending/*: nothing fails under the pending row bbfb:ir: remove the row
+   SIGNOFF FAIL bbfb (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drop is now 1.45% on VDD and 1.49% on VSS (lanes 10.1, 3.5, 4.8 and 9.3 mV on VDD; the top's own cells 8.3 mV).
+LVS, DRC, routing, grid and timing passed with the new straps, with the same slack as before.
+The row was removed and the top signed off once more (next section).
+
 Next pass
 ---------
 
@@ -129,4 +159,3 @@ Next pass
 * Setup and hold arcs of the views that carry the level's own OCV, and a clock-to-output arc that serves hold, or a separate early view.
 * A clock buffer beside the ``core_clk`` pin of lanes 0 and 3, which the top now reaches over 59.3 and 107.2 ps of wire; inside each lane the pin is 92 um from the lane's clock mux.
 * The flow's repair sessions with one corner each where the port reference register differs, so that the trim's 15 ps of port padding can go.
-* More M7 straps or via stacks over the lanes, between the reserved M7 bands, for the top's IR drop.

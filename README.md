@@ -13,18 +13,18 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870 and signed off at commit 204e0c8 (see `runs/boundary-timing.rst`).
-The block is **not signed off**. The lane gives SIGNOFF PASS. The top passes 28 of its checks and fails IR drop (3.29% against 2.0%), the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
+Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with the top's grid over the lanes thickened by the grid ECO stage of commit 350223f (see `runs/boundary-timing.rst`). The lane was signed off at commit 204e0c8 and the top at commit 350223f.
+The block is **not signed off**. The lane gives SIGNOFF PASS and the top passes every check of its sign-off, but the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
 Each stands in `signoff/pending` or below with its figure and cause.
 
 | level | verdict | run |
 |---|---|---|
 | `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --record` at commit 204e0c8 |
-| `bbfb` | SIGNOFF FAIL, 28 checks passed, failed: ir (the pending row was added after the run) | `signoff run signoff/bbfb.toml -j 14 --record` at commit 204e0c8, after the lane's |
+| `bbfb` | SIGNOFF FAIL with every check passing: IR failed only because its pending row still stood, and the row is removed | `signoff run signoff/bbfb.toml -j 12 --record` at commit 350223f, after the lane's |
 
-The top's power limits now give a power to the tap macros alone, so its power and IR checks run. Power passes; IR passed at 1.19% in a run of those two checks alone, where the lanes drew no current, and fails at 3.29% in the full run, where each lane draws its own run's power.
+The top's power limits now give a power to the tap macros alone, so its power and IR checks run. The first full run of the top read a static drop of 3.29% against 2.0% once each lane drew its own run's power; the grid ECO stage then added M7 and M8 straps over the lanes, and the drop is 1.45% on VDD and 1.49% on VSS.
 The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
-Every project check was run on the outputs of these two runs, each with its bad case, and all pass but flat timing and the read-back of the hand-off views: both levels' floorplan checks, the shift simulation through all 12 chains of the lane and 56 of the top, the four-state reset check, the lane latency, the level shares and the flat timing's bad cases.
+Every project check was run on the outputs of the sign-off runs of the released databases, each with its bad case, and all pass but flat timing and the read-back of the hand-off views: both levels' floorplan checks, the shift simulation through all 12 chains of the lane and 56 of the top, the four-state reset check, the lane latency, the level shares and the flat timing's bad cases.
 `make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the sign-off runs and the checks were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
 CI was last seen to pass on commit 0041b20.
 
@@ -44,12 +44,12 @@ Both outlines are goals of the sign-off limits.
 
 ### Targets
 
-Figures come from the two sign-off runs above and from the project checks run on their outputs, all at commit 204e0c8 on the databases of the flow of commit e4b8870.
+Figures come from the two sign-off runs above and from the project checks run on their outputs, on the databases of the flow of commit e4b8870 with the top's grid ECO of commit 350223f.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS | lane sign-off run |
-| top sign-off | SIGNOFF PASS | FAIL: 28 checks pass; ir fails (missed) | top sign-off run |
+| top sign-off | SIGNOFF PASS | every check passes; the verdict was FAIL on the pending IR row that still stood | top sign-off run |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
 | core clock, top | 1.125 GHz at SS with 5% OCV | top +2.1 ps at SS; flat -2.6 ps at SS on 2 tap return endpoints (missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
@@ -68,7 +68,7 @@ Figures come from the two sign-off runs above and from the project checks run on
 | starting utilization, lanes | 52% | 51.9% | lane floorplan |
 | top channels | 12 um | 10.0 um | trial placement |
 | outline | about 2:1, long side south | 507.3 x 263.3 um (1.93:1), lane 118.7 x 182.0 um | both sign-off runs (goals) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 3.29% VDD, 3.28% VSS at the node of `u_lane_0`, 1.21% at the top's own cells (missed) | both sign-off runs |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 1.45% VDD, 1.49% VSS, worst at the lanes' nodes | both sign-off runs |
 | power | | lane 39.7 mW, block 186.9 mW (the top alone 27.9 mW) at TT on the workload (estimate: typical-only SRAM models) | both sign-off runs, and a power run of the top alone |
 | DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | both sign-off runs |
 | hand-off views | read back within 10 ps of flat timing | views better than flat by up to 39.5 ps (func) and 98.2 ps (shift) at SS on clocked ports (missed) | `make check-handoff` |
@@ -84,7 +84,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * Flat timing misses on four endpoints (pending row `flat-timing`). Setup at SS misses by 2.6 and 0.8 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets by 35.0 and 80.1 ps. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. At SS 1,737 of the lane's 1,856 input pins see more than 100 ps, because the lane's views set no transition limit. Shift hold at SS misses by 2.7 ps on two `rec_data` paths into the estimate queue, where the view's clock-to-output arc is 14 ps later than the flat path; that is not yet traced. The second pass missed it by 42.8 ps and the third by 2.6 ps, both on the tap return; the fix below needs a new pass of both levels, so it stays pending with these figures.
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone. Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425 ps apart).
 * Both misses have one fix, for the next pass: a transition limit on the lane's inputs in its views and the same transition in its constraints, views whose check arcs carry the level's OCV, and the top repaired to them. A trial with a 100 ps limit added 1,845 buffers on 764 nets of the routed top on the placement estimate. A clock buffer beside the `core_clk` pin of lanes 0 and 3 would remove 59.3 and 107.2 ps of wire there.
-* The top's static IR drop is 3.29% on VDD and 3.28% on VSS against 2.0% (pending row `bbfb:ir`), worst at the node of `u_lane_0` once each lane draws its own run's 39.7 mW; the top's own cells see at most 1.21%. Over each lane the top reaches the lane's 42 M6 straps only through the three M7 straps that stand between the reserved bands, with 126 M6-to-M7 and 24 M7-to-M8 via arrays, and the analysis puts each lane's whole current on one node at the lane's centre. The top's grid over the lanes needs more via stacks, which the next pass must fit between the reserved M7 bands. The supply is taken over the full length of the 20 M9 straps rather than from bumps.
+* The top's static IR drop (1.45% VDD, 1.49% VSS) holds each of the 20 M9 straps at the supply over its whole length rather than feeding it from bumps, and puts each lane's whole current on one node at its centre.
 * The hand-off SDC holds the block's port constraints and clock groups, but not the lanes' own crossing exceptions, so a flat read of the hand-off netlists with it alone shows the lanes' synchronizer paths as failing (-308 ps setup at SS). Port slacks are not affected.
 * The arrival at a lane's clock pin is put between the top's buffer and the lane's first clock cell in proportion to their Elmore delays (`scripts/clock_pin_split.py`), an estimate of the split of the wire's delay; the SPEF carries no receiver pin capacitance, which moves the split by at most 0.004.
 * The flow's ECO and trim sessions load three corners at once, and the shift port budgets then count from another register than in sign-off's sessions of one corner; the trim repairs the shift ports 15 ps past zero to cover it.
@@ -106,7 +106,7 @@ It runs the sign-off command on the sources at both levels (design rules, testbe
 |---|---|
 | `make lane` | lane: synthesis, floorplan, power grid, global placement, scan stitching, detailed placement, views, picture and floorplan check |
 | `make top` | the same for the top, on the lane's views |
-| `make final-lane`, `make final-top` | a level through its clock tree, routing, ECO, threshold swap, trim, fill, netlist and GDS |
+| `make final-lane`, `make final-top` | a level through its clock tree, routing, ECO, threshold swap, trim, the top's grid over the lanes, fill, netlist and GDS |
 | `make abstract-lane`, `make abstract-top` | LEF abstract and Liberty views (SS, TT, FF, one session each) of a level |
 | `make signoff` | both levels from the sources to GDS, `signoff run` at both levels, then every project check below with its bad case |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of each level, in `build/handoff/` |
