@@ -150,7 +150,13 @@ The top's sign-off after the stage passed every check, IR included, and failed o
 
 The drop is now 1.45% on VDD and 1.49% on VSS (lanes 10.1, 3.5, 4.8 and 9.3 mV on VDD; the top's own cells 8.3 mV).
 LVS, DRC, routing, grid and timing passed with the new straps, with the same slack as before.
-The row was removed and the top signed off once more (next section).
+The row was removed and the top signed off once more at commit 4ac0b0f (``--out build/checks/top-signoff-final``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4054 s
+   PASS  drc          3 of 3 items passed, 4998 s
+   SIGNOFF PASS bbfb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Next pass
 ---------

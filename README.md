@@ -13,14 +13,14 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with the top's grid over the lanes thickened by the grid ECO stage of commit 350223f (see `runs/boundary-timing.rst`). The lane was signed off at commit 204e0c8 and the top at commit 350223f.
-The block is **not signed off**. The lane gives SIGNOFF PASS and the top passes every check of its sign-off, but the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
+Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with the top's grid over the lanes thickened by the grid ECO stage of commit 350223f (see `runs/boundary-timing.rst`). The lane was signed off at commit 204e0c8 and the top at commit 4ac0b0f.
+The block is **not signed off**. Both levels give SIGNOFF PASS, but the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
 Each stands in `signoff/pending` or below with its figure and cause.
 
 | level | verdict | run |
 |---|---|---|
 | `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --record` at commit 204e0c8 |
-| `bbfb` | SIGNOFF FAIL with every check passing: IR failed only because its pending row still stood, and the row is removed | `signoff run signoff/bbfb.toml -j 12 --record` at commit 350223f, after the lane's |
+| `bbfb` | SIGNOFF PASS, 29 checks passed, 5 not applicable | `signoff run signoff/bbfb.toml -j 8 --record --out build/checks/top-signoff-final` at commit 4ac0b0f, after the lane's; an earlier run at commit 350223f passed every check but gave FAIL on the pending IR row that still stood |
 
 The top's power limits now give a power to the tap macros alone, so its power and IR checks run. The first full run of the top read a static drop of 3.29% against 2.0% once each lane drew its own run's power; the grid ECO stage then added M7 and M8 straps over the lanes, and the drop is 1.45% on VDD and 1.49% on VSS.
 The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
@@ -49,7 +49,7 @@ Figures come from the two sign-off runs above and from the project checks run on
 | target | limit | measured | source |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS | lane sign-off run |
-| top sign-off | SIGNOFF PASS | every check passes; the verdict was FAIL on the pending IR row that still stood | top sign-off run |
+| top sign-off | SIGNOFF PASS | PASS | top sign-off run |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
 | core clock, top | 1.125 GHz at SS with 5% OCV | top +2.1 ps at SS; flat -2.6 ps at SS on 2 tap return endpoints (missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
