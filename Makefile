@@ -220,6 +220,21 @@ $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
 	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
 	@touch $@
 
+# The top's side of the lane boundary is mended on the routed top after the
+# trim: slew at the lane inputs and hold out of the lanes (flow/pnr/eco_port.tcl),
+# shift first. The lane takes no such stage.
+$(TOP)/.stamp/port: $(TOP)/7_trim.odb flow/pnr/eco_port.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/settings/bbfb_route.tcl \
+    flow/settings/bbfb_eco.tcl flow/settings/bbfb_port.tcl flow/constraints/bbfb_func.sdc flow/constraints/bbfb_shift.sdc \
+    flow/constraints/common.sdc $(LANE)/bbfb_lane_ss.lib $(LANE)/bbfb_lane_tt.lib $(LANE)/bbfb_lane_ff.lib FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_port.odb: $(TOP)/.stamp/port
+	$(call run,bbfb,7_port_shift,PORT_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_port.tcl)
+	$(call run,bbfb,7_port,PORT_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_port.tcl)
+	@touch $@
+
+$(TOP)/.stamp/grid: $(TOP)/7_port.odb
+
 # The top's grid over the lanes is thickened on the routed database; a lane copies its database.
 $(BUILD)/%/7_grid.odb: $(BUILD)/%/.stamp/grid
 	$(call run,$*,7_grid,$(OPENROAD_PYTHON) flow/pnr/grid_eco.py)

@@ -265,6 +265,20 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -digits 1 \
     > $report_dir/${session}_$check.rpt
 }
+
+# Transitions against the Liberty limits across the level boundary: a lane's
+# view carries no limit on its inputs, so only the flat netlist shows a lane
+# input cell driven over its limit by the top's wire.
+set slew_violators [sta::max_slew_violation_count]
+report_check_types -max_slew -violators -digits 1 > $report_dir/${session}_max_transition.rpt
+set slew_worst [sta::max_slew_check_slack]
+puts [format "max transition: worst slack %s ps, %d pins over their limit" [ps $slew_worst] $slew_violators]
+set verdict [expr {$slew_violators == 0 ? "pass" : "fail"}]
+if {$verdict eq "fail"} {
+  fail "max transition in $mode at $corner: $slew_violators pins over their limit, worst slack [ps $slew_worst] ps"
+}
+lappend rows [join [list $mode $corner max_transition [ps $slew_worst] "" $slew_violators $verdict] ,]
+
 set channel [open $report_dir/slack_$session.csv w]
 puts $channel [join $rows \n]
 close $channel
