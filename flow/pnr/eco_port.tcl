@@ -32,13 +32,15 @@ if {[file exists flow/settings/${level}_port.tcl]} {
 # instances' arcs early by the settings' factor (0.92, the level's 0.95 less
 # the 3% above) and repairs hold. Both sessions mend hold
 # in all three corners with the trim's margin, and route only the nets whose
-# pins changed. A level whose settings do not ask for it is copied unchanged.
+# pins changed. A level whose settings do not ask for it, or for one of the
+# sessions, is copied unchanged.
 
 set mode $::env(PORT_MODE)
 set source [dict get {shift 7_trim func 7_port_shift} $mode]
 set target [dict get {shift 7_port_shift func 7_port} $mode]
 
-if {![info exists eco_port] || !$eco_port} {
+# A level whose settings leave out a session copies its database.
+if {![info exists eco_port] || !$eco_port || ($mode eq "func" && !$eco_port_slew)} {
   file copy -force $build_dir/$source.odb $build_dir/$target.odb
   file copy -force $build_dir/$source.spef $build_dir/$target.spef
   exit
