@@ -7,7 +7,7 @@ The function is given in the Chadron-BBFB specification, and the ports and regis
 The limits that the figures below are held to are the specification's (section Budgets).
 
 Every figure on this page comes from the runs below, most of them through the figures that ``scripts/release_figures.py`` collects into ``runs/release-figures.csv``.
-Both levels were built by the flow of commit e4b8870, and the top's grid over the lanes was thickened by the grid ECO of commit 350223f. The lane's runs were made at commit 204e0c8 and the top's sign-off at commit 4ac0b0f, except the top's power and IR run, which was made on the third-pass top before the grid ECO with the power limits of commit 9bd78c6.
+Both levels were built by the flow of commit e4b8870; the routed top then took the port ECO's shift session (hold out of the lanes, commit 60ad93d) and the grid ECO over the lanes (commit 350223f). Both sign-off runs, the flat timing, the level shares and the read-back were made at commit 60ad93d, except the top's power and IR run of the top alone, which was made on the third-pass top before both ECO stages with the power limits of commit 9bd78c6.
 
 ===================== ===================================================================================
 run                   what it is
@@ -60,24 +60,24 @@ These are estimates, because every level's worst slack is taken over paths throu
 ======== ====== ========== ========== ========== ========== ========== ==========
 mode     corner lane setup lane hold  top setup  top hold   flat setup flat hold
 ======== ====== ========== ========== ========== ========== ========== ==========
-func     SS     +16.8      +29.0      +2.1       +17.8      -2.6       +17.8
-func     TT     +119.5     +16.4      +175.1     +12.2      +142.1     +12.2
-func     FF     +147.9     +5.5       +265.4     +5.1       +203.3     +2.0
-shift    SS     +2185.4    +29.0      +3099.9    +10.9      +2154.9    -2.7
-shift    TT     +2233.6    +16.4      +3378.9    +12.2      +2196.9    +10.0
-shift    FF     +2260.4    +5.5       +3531.4    +3.6       +2224.0    +3.6
+func     SS     +16.8      +29.0      +1.6       +17.9      -2.3       +17.9
+func     TT     +119.5     +16.4      +175.4     +12.0      +142.2     +12.0
+func     FF     +147.9     +5.5       +263.9     +5.1       +203.4     +2.0
+shift    SS     +2185.4    +29.0      +3099.1    +17.9      +2155.0    +6.1
+shift    TT     +2233.6    +16.4      +3378.2    +12.0      +2197.1    +12.0
+shift    FF     +2260.4    +5.5       +3531.3    +5.1       +2224.2    +5.1
 ======== ====== ========== ========== ========== ========== ========== ==========
 
-The flat run counts the block's port budgets from the same registers as the top's sign-off, and misses on 2 endpoints in ``func`` at SS and on 2 in ``shift`` at SS.
-The first are on the tap return into ``u_lane_3/tap_data[189]`` and ``u_lane_0/tap_data[369]``, which the top drives with 334 and 702 ps transitions, more than the lane's views allow for.
-The second are two lane records (``rec_data``) into the estimate queue, where the lane's clock-to-output arc is 14 ps later than the flat path.
+The flat run counts the block's port budgets from the same registers as the top's sign-off, and misses setup on 2 endpoints in ``func`` at SS, on the tap return into ``u_lane_3/tap_data[189]`` and ``u_lane_0/tap_data[369]``, which the top drives with 334 and 702 ps transitions, more than the lane's views allow for.
+Its transition check fails in every session: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them the lanes' input cells behind the top's wires, and lane 3's ``core_clk`` pin reaches its clock mux at 381.3 ps (347 pins at TT, 287 at FF).
+The shift hold misses of the first build of this release (-2.7 ps at SS on two ``rec_data`` paths into the estimate queue) were closed by the port ECO's shift session.
 
 ============================= =================== ============ ==============
 level                         hold-repair cells   SLVT cells   run
 ============================= =================== ============ ==============
 ``bbfb_lane``                 5.06% (3,241)       6.08%        level shares
-``bbfb``                      9.25% (2,836)       10.32%       level shares
-block (top and four lanes)    5.50% (15,800)      6.49%        level shares
+``bbfb``                      9.27% (2,841)       10.31%       level shares
+block (top and four lanes)    5.50% (15,805)      6.49%        level shares
 ============================= =================== ============ ==============
 
 The hold-repair share is of standard-cell area, and the SLVT share is of cells.
@@ -100,7 +100,7 @@ top's ``core_clk`` wire from its last buffer to the pin   59.3       10.1       
 ``dac_clk_n`` insertion from the block port               91.7       92.2       91.7       93.3
 ========================================================= ========== ========== ========== ==========
 
-Over all 17,009 ``core_clk`` registers of the block, the skew is 87.7 ps and the insertion from the block port is 434.7 to 522.4 ps.
+Over all 17,009 ``core_clk`` registers of the block, the skew is 87.7 ps and the insertion from the block port is 434.7 to 522.5 ps.
 A lane pin has no timing node in the flat netlist, so its arrival is placed between the top's buffer and the lane's first clock cell in proportion to the Elmore delays of the two parasitic networks joined at the pin.
 
 The port budgets of the estimate stream (0.4 ns out, 0.35 ns in) count from the mean ``core_clk`` arrival at the top's own registers, not from the ``core_clk`` port.
@@ -147,7 +147,7 @@ level         rail worst drop       feed                                        
 ``bbfb_lane`` VDD  0.22% (1.51 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
 ``bbfb_lane`` VSS  0.22% (1.53 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
 ``bbfb``      VDD  1.45% (10.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
-``bbfb``      VSS  1.49% (10.4 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VSS  1.48% (10.4 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
 ============= ==== ================ ========================================================== ==================
 
 The top's figure counts each lane's current through the top's grid, with the lane's whole current on one node at its centre, and is worst at those nodes.
@@ -209,11 +209,11 @@ func   SS     425.0 (core_rst_n)   33.5 (est_ready)     276 of 538
 func   TT     336.6 (core_rst_n)   22.8 (est_ready)     200 of 538
 func   FF     289.0 (core_rst_n)   17.3 (est_ready)     186 of 538
 shift  SS     98.2 (scan_in[37])   58.9 (scan_in[6])    622 of 802
-shift  TT     70.6 (scan_in[34])   43.3 (scan_in[6])    587 of 802
-shift  FF     56.1 (scan_in[52])   34.1 (scan_in[6])    468 of 802
+shift  TT     70.6 (scan_in[34])   43.4 (scan_in[6])    587 of 802
+shift  FF     56.0 (scan_in[52])   34.1 (scan_in[6])    468 of 802
 ====== ====== ==================== ==================== ====================
 
-The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the clocked ports setup differs by up to 39.5 ps at SS.
+The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the scan inputs, clocked in shift, setup differs by up to 98.2 ps at SS.
 The views are written by OpenSTA's ``write_timing_model``, which sets the derates aside, so their setup and hold arcs leave out the block's own 5% OCV, and each clock-to-output arc is the latest arrival alone.
 
 Estimates

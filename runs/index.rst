@@ -39,9 +39,14 @@ release run,     bbfb       8_final     +2.1     0        +3.6      0         0 
 sign-off                                         (shift)
 grid ECO,        bbfb       8_final     +2.1     0        +3.6      0         0     2234.3            boundary timing
 sign-off                                         (shift)
+port ECO, slew   bbfb       7_port      -51.7    -191.0   +3.5      0         0                       top port ECO
+repair (set                                      (FF)
+aside)
+port ECO, shift  bbfb       8_final     +1.6     0        +5.1      0         0     2234.7            top port ECO
+hold, sign-off
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
-The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, and the boundary timing and release run, beside this page.
+The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, and the top port ECO, beside this page.
 The release run signed off the third-pass databases again at commit 204e0c8: the lane gives SIGNOFF PASS and the top failed only its IR drop (3.29% against 2.0%). The grid ECO of commit 350223f added M7 and M8 straps over the lanes, and the top then passed every check with a drop of 1.45%.
 The second pass's hold figures are functional; shift hold was -83.1 ps at FF after the route and -24.7 ps at SS after the trim, and that run's DRC count is the sign-off deck's, which found nothing to judge beyond the classes that stock blocks break.
 The top's tree row is the placement estimate after its repair, at commit 3f61c8e.

@@ -1,18 +1,18 @@
 name,figure,value
 bbfb,bench_core_cycles_per_kick,9
-bbfb,cell_area_um2,2234.33
+bbfb,cell_area_um2,2234.69
 bbfb,core_area_um2,131881
 bbfb,die_area_um2,133540
 bbfb,excepted_endpoints,358
 bbfb,exceptions,15
-bbfb,hold_slack_ns,0.003553
+bbfb,hold_slack_ns,0.005144
 bbfb,max_delays_ns,10.7778
 bbfb,period_ns,0.888889
 bbfb,power_mw,186.852
-bbfb,setup_slack_ns,0.002109
+bbfb,setup_slack_ns,0.001616
 bbfb,synth_cells,10118
 bbfb,timed_endpoints,15205
-bbfb,wire_length_um,413105
+bbfb,wire_length_um,413108
 bbfb_lane,bench_core_cycles_per_kick,9
 bbfb_lane,cell_area_um2,4673.78
 bbfb_lane,core_area_um2,20954.8

@@ -63,8 +63,11 @@ step "top floorplan" make check-floorplan-top
 step "floorplan check refuses its bad case" make check-floorplan-bad
 
 # scan, reset and latency
-step "lane scan shift" python3 scripts/scan_shift_sim.py bbfb_lane
-step "top scan shift" python3 scripts/scan_shift_sim.py bbfb
+# the shift simulation runs on the routed databases, hold cells and lockups included
+step "lane scan shift" python3 scripts/scan_shift_sim.py bbfb_lane --odb build/bbfb_lane/8_final.odb \
+  --work build/checks/scan_shift/bbfb_lane
+step "top scan shift" python3 scripts/scan_shift_sim.py bbfb --odb build/bbfb/8_final.odb \
+  --lane-odb build/bbfb_lane/8_final.odb --work build/checks/scan_shift/bbfb
 step "scan shift refuses a broken chain" python3 tests/cases/scan_shift_broken_chain.py
 step "four-state reset" make check-four-state
 step "four-state check refuses an unreset register" make check-four-state-bad

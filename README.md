@@ -13,23 +13,24 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with the top's grid over the lanes thickened by the grid ECO stage of commit 350223f (see `runs/boundary-timing.rst`). The lane was signed off at commit 204e0c8 and the top at commit 4ac0b0f.
-The block is **not signed off**. Both levels give SIGNOFF PASS, but the flat timing across the hierarchy misses on four endpoints by up to 2.7 ps, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
+Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with two scripted stages on the routed top: the port ECO's shift session (hold out of the lanes, commit 60ad93d) and the grid ECO over the lanes (commit 350223f); see `runs/top-port-eco.rst` and `runs/boundary-timing.rst`.
+Both levels were signed off on these databases at commit 60ad93d.
+The block is **not signed off**. Both levels give SIGNOFF PASS, but the flat timing across the hierarchy misses setup on two tap return endpoints by up to 2.3 ps and fails its transition check on 572 pins at SS, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
 Each stands in `signoff/pending` or below with its figure and cause.
 
 | level | verdict | run |
 |---|---|---|
-| `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --record` at commit 204e0c8 |
-| `bbfb` | SIGNOFF PASS, 29 checks passed, 5 not applicable | `signoff run signoff/bbfb.toml -j 8 --record --out build/checks/top-signoff-final` at commit 4ac0b0f, after the lane's; an earlier run at commit 350223f passed every check but gave FAIL on the pending IR row that still stood |
+| `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 7 --record` at commit 60ad93d |
+| `bbfb` | SIGNOFF PASS, 29 checks passed, 5 not applicable | `signoff run signoff/bbfb.toml -j 14 --record` at commit 60ad93d, after the lane's; an earlier run beside the lane's passed every other check and failed `levels`, because the lane's verdict was not yet written |
 
-The top's power limits now give a power to the tap macros alone, so its power and IR checks run. The first full run of the top read a static drop of 3.29% against 2.0% once each lane drew its own run's power; the grid ECO stage then added M7 and M8 straps over the lanes, and the drop is 1.45% on VDD and 1.49% on VSS.
+The top's static IR drop is 1.45% on VDD and 1.48% on VSS with each lane drawing its own run's power (limit 2.0% per rail); the grid ECO stage added M7 and M8 straps over the lanes for it.
 The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
-Every project check was run on the outputs of the sign-off runs of the released databases, each with its bad case, and all pass but flat timing and the read-back of the hand-off views: both levels' floorplan checks, the shift simulation through all 12 chains of the lane and 56 of the top, the four-state reset check, the lane latency, the level shares and the flat timing's bad cases.
-`make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the sign-off runs and the checks were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
-CI was last seen to pass on commit 0041b20.
+The shift simulation runs through all 12 chains of the lane and all 56 of the top on the routed databases.
+Every other project check was run on the outputs of these sign-off runs (for the top, of the first run on the same databases), each with its bad case, and passes: both levels' floorplan checks, the shift simulation, the four-state reset check, the lane latency, the level shares, the flat timing's bad cases and the read-back's bad case.
+`make signoff` as a whole was not run at this commit, and neither was a build from a fresh clone: the port ECO, the sign-off runs and the checks were run one by one on the databases in the build cache, which the flow of commit e4b8870 had built from an empty folder.
 
 The hand-off views of both levels (`make handoff`) are built from these databases, and the GDS of each is the one its sign-off run read.
-The top's LEF leaves M7 open outside the top's own M7 wires (3.71% of the outline blocked, none of the reserved bands).
+The top's LEF leaves M7 open outside the top's own M7 wires (none of the reserved bands).
 `doc/integration.rst` gives the integrator every figure of this release with the run it comes from.
 
 ### RTL freeze
@@ -44,34 +45,35 @@ Both outlines are goals of the sign-off limits.
 
 ### Targets
 
-Figures come from the two sign-off runs above and from the project checks run on their outputs, on the databases of the flow of commit e4b8870 with the top's grid ECO of commit 350223f.
+Figures come from the two sign-off runs above and from the project checks run on their outputs, on the databases of the flow of commit e4b8870 with the top's port ECO (shift session) of commit 60ad93d and grid ECO of commit 350223f.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | PASS | lane sign-off run |
 | top sign-off | SIGNOFF PASS | PASS | top sign-off run |
 | core clock, lane | 1.125 GHz at SS with 5% OCV | setup +16.8 ps at SS, extracted | lane sign-off run |
-| core clock, top | 1.125 GHz at SS with 5% OCV | top +2.1 ps at SS; flat -2.6 ps at SS on 2 tap return endpoints (missed) | top sign-off run, `make check-flat-timing` |
+| core clock, top | 1.125 GHz at SS with 5% OCV | top +1.6 ps at SS; flat -2.3 ps at SS on 2 tap return endpoints (missed) | top sign-off run, `make check-flat-timing` |
 | hold, lane | met in both modes at SS, TT and FF | worst +5.5 ps (FF), TT +16.4 ps, SS +29.0 ps, the same in both modes | lane sign-off run |
-| hold, top | met in both modes at SS, TT and FF | func +5.1 ps (FF), +12.2 ps (TT), +17.8 ps (SS); shift +3.6 ps (FF), +12.2 ps (TT), +10.9 ps (SS) | top sign-off run |
-| hold, flat | met in both modes at SS, TT and FF | func +2.0 ps (FF), +12.2 ps (TT), +17.8 ps (SS); shift +3.6 ps (FF), +10.0 ps (TT), -2.7 ps (SS, 2 endpoints, missed) | `make check-flat-timing` |
+| hold, top | met in both modes at SS, TT and FF | func and shift +5.1 ps (FF), +12.0 ps (TT), +17.9 ps (SS) | top sign-off run |
+| hold, flat | met in both modes at SS, TT and FF | func +2.0 ps (FF), +12.0 ps (TT), +17.9 ps (SS); shift +5.1 ps (FF), +12.0 ps (TT), +6.1 ps (SS) | `make check-flat-timing` |
+| transitions, flat | the kit's Liberty limits (320 ps) | 572 pins over at SS (worst 727.8 ps), 347 at TT, 287 at FF: the lanes' input cells behind the top's long wires, the `core_clk` pin of lane 3 (381.3 ps at its clock mux) and the `scan_mode` pins of lanes 0 and 1, whose inverted select reaches lane 0's clock mux at 324.0 ps (missed) | `make check-flat-timing` |
 | throughput | 9 core cycles per kick | 9.0 | both sign-off runs, bench workload |
 | lane latency | 64 ns | 31.1 to 45.3 ns over 162 phase points, unchanged after each lone converter reset (RTL simulation) | `make check-latency` |
 | core_clk insertion, lane pin | 350 ps | 277.4, 267.2, 265.9 and 285.6 ps at SS for lanes 0 to 3, in place, with 59.3, 10.1, 4.0 and 107.2 ps of the top's wire ahead of each pin | `make check-flat-timing` |
-| core_clk insertion, block port | 595 ps | 434.7 to 522.4 ps at SS over 17,009 registers | `make check-flat-timing` |
+| core_clk insertion, block port | 595 ps | 434.7 to 522.5 ps at SS over 17,009 registers | `make check-flat-timing` |
 | core_clk skew, lane / across | 80 ps / 100 ps | lane 34.6 ps at SS; across top and lanes 87.7 ps | `make check-flat-timing` |
 | converter clocks | skew 80 ps, insertion 350 ps | ADC 6.0 ps / up to 111.1 ps, DAC 2.2 ps / up to 93.3 ps at SS from the block ports | `make check-flat-timing` |
-| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 9.25% (2,836 cells), block 5.50% | `make check-level-shares` |
-| SLVT share | 35% | lane 6.08%, top 10.32%, block 6.49% | `make check-level-shares` |
-| placed cells | about 111,000 | lane 36,808, top 15,760, block 162,992 (taps and fill left out) | `make check-level-shares`; see below |
+| hold-repair cells | 10% of cell area per level | lane 5.06% (3,241 cells), top 9.27% (2,841 cells), block 5.50% | `make check-level-shares` |
+| SLVT share | 35% | lane 6.08%, top 10.31%, block 6.49% | `make check-level-shares` |
+| placed cells | about 111,000 | lane 36,808, top 15,765, block 162,997 (taps and fill left out) | `make check-level-shares`; see below |
 | SRAM macros | 28 | 28 | RTL |
 | starting utilization, lanes | 52% | 51.9% | lane floorplan |
 | top channels | 12 um | 10.0 um | trial placement |
 | outline | about 2:1, long side south | 507.3 x 263.3 um (1.93:1), lane 118.7 x 182.0 um | both sign-off runs (goals) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 1.45% VDD, 1.49% VSS, worst at the lanes' nodes | both sign-off runs |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 1.45% VDD, 1.48% VSS, worst at the lanes' nodes | both sign-off runs |
 | power | | lane 39.7 mW, block 186.9 mW (the top alone 27.9 mW) at TT on the workload (estimate: typical-only SRAM models) | both sign-off runs, and a power run of the top alone |
 | DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | both sign-off runs |
-| hand-off views | read back within 10 ps of flat timing | views better than flat by up to 39.5 ps (func) and 98.2 ps (shift) at SS on clocked ports (missed) | `make check-handoff` |
+| hand-off views | read back within 10 ps of flat timing | views better than flat by up to 98.2 ps (shift, SS) on clocked ports and 425.0 ps on ports bounded by `set_max_delay -ignore_clock_latency` (missed) | `make check-handoff` |
 
 The cell count is over the plan.
 The first synthesis counted 142,726 cells at TAPS 32 and 139,798 at TAPS 24, so TAPS is set to 24, the legal value nearest the planned size, and the planned size is corrected to about 32,600 cells a lane and 10,400 at the top at synthesis.
@@ -81,9 +83,9 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 
 ### Open items
 
-* Flat timing misses on four endpoints (pending row `flat-timing`). Setup at SS misses by 2.6 and 0.8 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets by 35.0 and 80.1 ps. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. At SS 1,737 of the lane's 1,856 input pins see more than 100 ps, because the lane's views set no transition limit. Shift hold at SS misses by 2.7 ps on two `rec_data` paths into the estimate queue, where the view's clock-to-output arc is 14 ps later than the flat path; that is not yet traced. The second pass missed it by 42.8 ps and the third by 2.6 ps, both on the tap return; the fix below needs a new pass of both levels, so it stays pending with these figures.
-* The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone. Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425 ps apart).
-* Both misses have one fix, for the next pass: a transition limit on the lane's inputs in its views and the same transition in its constraints, views whose check arcs carry the level's OCV, and the top repaired to them. A trial with a 100 ps limit added 1,845 buffers on 764 nets of the routed top on the placement estimate. A clock buffer beside the `core_clk` pin of lanes 0 and 3 would remove 59.3 and 107.2 ps of wire there.
+* Flat timing misses (pending row `flat-timing`). Setup at SS misses by 2.3 and 0.6 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. The flat transition check fails in every mode and corner: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them lane input cells behind the top's wires, because the lane's views set no limit on their inputs; lane 3's `core_clk` pin reaches its clock mux at 381.3 ps. The second pass missed the tap return by 42.8 ps and the third by 2.6 ps; a third attempt, a slew repair on the routed top with the kit's limit on the lane inputs, was set aside because legalization moved its 984 buffers off the lanes into the band above them, 91 inputs stayed over the limit and setup fell to -51.7 ps (`runs/top-port-eco.rst`). The shift hold misses of release 1.0's first build (-2.7 ps) are closed by the port ECO's shift session (+6.1 ps).
+* The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 98.2 ps apart in shift at SS, 58.9 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425.0 ps apart).
+* The fix for both, for the next pass of both levels: the kit's transition limit on the lane's inputs in its views and the matching transition in its constraints, so that the top's placement and tree leave room for the repeaters; a clock buffer beside each lane's `core_clk` pin before the top's tree is built (the top's wire ahead of the pins is 73.5 and 136.1 ps of Elmore delay for lanes 0 and 3); views whose check arcs carry the level's OCV, with early clock-to-output arcs for hold. The port ECO's shift session derates the lanes' arcs early by 0.92 to stand in for the last of these, a factor read from one flat path.
 * The top's static IR drop (1.45% VDD, 1.49% VSS) holds each of the 20 M9 straps at the supply over its whole length rather than feeding it from bumps, and puts each lane's whole current on one node at its centre.
 * The hand-off SDC holds the block's port constraints and clock groups, but not the lanes' own crossing exceptions, so a flat read of the hand-off netlists with it alone shows the lanes' synchronizer paths as failing (-308 ps setup at SS). Port slacks are not affected.
 * The arrival at a lane's clock pin is put between the top's buffer and the lane's first clock cell in proportion to their Elmore delays (`scripts/clock_pin_split.py`), an estimate of the split of the wire's delay; the SPEF carries no receiver pin capacitance, which moves the split by at most 0.004.
@@ -106,7 +108,7 @@ It runs the sign-off command on the sources at both levels (design rules, testbe
 |---|---|
 | `make lane` | lane: synthesis, floorplan, power grid, global placement, scan stitching, detailed placement, views, picture and floorplan check |
 | `make top` | the same for the top, on the lane's views |
-| `make final-lane`, `make final-top` | a level through its clock tree, routing, ECO, threshold swap, trim, the top's grid over the lanes, fill, netlist and GDS |
+| `make final-lane`, `make final-top` | a level through its clock tree, routing, ECO, threshold swap, trim, the top's port ECO and grid over the lanes, fill, netlist and GDS |
 | `make abstract-lane`, `make abstract-top` | LEF abstract and Liberty views (SS, TT, FF, one session each) of a level |
 | `make signoff` | both levels from the sources to GDS, `signoff run` at both levels, then every project check below with its bad case |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and both modes' SDC of each level, in `build/handoff/` |
