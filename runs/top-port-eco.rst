@@ -126,3 +126,20 @@ Top sign-off, alone
 
 Static IR drop 1.45% on VDD (10.1 mV) and 1.48% on VSS (10.4 mV), each lane drawing its own run's power.
 The flat timing, level shares and read-back above were run on the outputs of the first top run (its netlist, parasitics and resolved constraints), on the same databases as this run; they were not run again on this run's outputs.
+
+Hand-off from a fresh clone
+---------------------------
+
+``make handoff`` was started in a fresh clone of commit 5b148e9 with ``build/`` linked to the same cache, and stopped by hand after four steps:
+
+.. code-block:: text
+
+   bbfb_lane 8_final: 10 s
+   bbfb 8_final: 21 s
+   bbfb abstract_lef: 42 s
+   bbfb abstract_ss: 33 s
+
+Every stamp of both levels but the top's abstract matched the clone's files, yet the final stage of both levels ran again.
+Its databases came out byte for byte the same (lane ``ed464eb4``, top ``6ba62526``, as in both sign-off runs' inputs), but their DEFs are now newer than the GDS, so the next step would have streamed each GDS anew and changed its hash from the one that sign-off read.
+The run was stopped before that; both GDS files still hash as sign-off read them (lane ``e31cf180``, top ``40e803b1``).
+Why the final stage reruns is not traced.
