@@ -86,7 +86,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * Flat timing misses (pending row `flat-timing`). Setup at SS misses by 2.3 and 0.6 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. The flat transition check fails in every mode and corner: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them lane input cells behind the top's wires, because the lane's views set no limit on their inputs; lane 3's `core_clk` pin reaches its clock mux at 381.3 ps. The second pass missed the tap return by 42.8 ps and the third by 2.6 ps; a third attempt, a slew repair on the routed top with the kit's limit on the lane inputs, was set aside because legalization moved its 984 buffers off the lanes into the band above them, 91 inputs stayed over the limit and setup fell to -51.7 ps (`runs/top-port-eco.rst`). The shift hold misses of release 1.0's first build (-2.7 ps) are closed by the port ECO's shift session (+6.1 ps).
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 98.2 ps apart in shift at SS, 58.9 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425.0 ps apart).
 * The fix for both, for the next pass of both levels: the kit's transition limit on the lane's inputs in its views and the matching transition in its constraints, so that the top's placement and tree leave room for the repeaters; a clock buffer beside each lane's `core_clk` pin before the top's tree is built (the top's wire ahead of the pins is 73.5 and 136.1 ps of Elmore delay for lanes 0 and 3); views whose check arcs carry the level's OCV, with early clock-to-output arcs for hold. The port ECO's shift session derates the lanes' arcs early by 0.92 to stand in for the last of these, a factor read from one flat path.
-* `make handoff` in a fresh clone with the build cache linked was started after the sign-off runs and stopped by hand: it ran the final stage of both levels again although no input of it had changed (the databases, DEF and netlists came out byte for byte the same), and would then have streamed each GDS anew, whose hash would no longer be the one that sign-off read. The cause is not traced. The hand-off in `build/handoff` was written at commit 60ad93d from the same databases, and its GDS, LEF, Liberty, netlist and SPEF of each level hash equal to the sign-off runs' inputs for GDS and database. So `make handoff` from a clean checkout is not yet shown.
+* `make handoff` in a fresh clone with the build cache linked was started after the sign-off runs and stopped by hand: it ran the final stage of both levels again although no input of it had changed (the databases, DEF and netlists came out byte for byte the same), and would then have streamed each GDS anew, whose hash would no longer be the one that sign-off read. The cause is not traced. The hand-off in `build/handoff` was written at commit 60ad93d from the same databases, and its GDS files hash equal to those that sign-off read. `make handoff` from a clean checkout is therefore not yet shown.
 * The top's static IR drop (1.45% VDD, 1.49% VSS) holds each of the 20 M9 straps at the supply over its whole length rather than feeding it from bumps, and puts each lane's whole current on one node at its centre.
 * The hand-off SDC holds the block's port constraints and clock groups, but not the lanes' own crossing exceptions, so a flat read of the hand-off netlists with it alone shows the lanes' synchronizer paths as failing (-308 ps setup at SS). Port slacks are not affected.
 * The arrival at a lane's clock pin is put between the top's buffer and the lane's first clock cell in proportion to their Elmore delays (`scripts/clock_pin_split.py`), an estimate of the split of the wire's delay; the SPEF carries no receiver pin capacitance, which moves the split by at most 0.004.
