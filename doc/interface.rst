@@ -114,7 +114,9 @@ address name           access contents
 ======= ============== ====== ===========================================================================
 0x0000  ``ID``         R      0xBBFB0001
 0x0001  ``SWAP``       R/W    write bit 0 = 1 arms a swap; read: [0] swap pending, [1] active bank,
-                              [7:4] lanes switched in the pending swap or idle
+                              which changes when the swap completes, [7:4] lanes switched in the
+                              pending swap, an idle lane counting as switched, 0 while no swap is
+                              pending
 0x0002  ``COMMIT``     R/W    write: [5:0] bin, commits the staging register to that row of the shadow bank;
                               read: [0] swap pending (busy), [1] the last commit was refused
 0x0003  ``EST_DROPS``  R/W    records dropped at a full queue, saturating at 2^32 - 1; a write clears it
@@ -154,7 +156,7 @@ address name            access reset     contents
 0x10    ``STATUS``      R/W1C  0         [0] ``FRAMING``, [1] ``RX_OVERFLOW``, [2] ``RX_UNDERFLOW``,
                                          [3] ``TX_OVERFLOW``, [4] ``TX_UNDERFLOW``, [8] running (read only)
 0x11    ``PHASE``       R      0         [3:0] ADC phase, [7:4] DAC phase, [8] ADC phase seen, [9] DAC phase seen
-0x12    ``TURNS``       R      0         [15:0] turn counter
+0x12    ``TURNS``       R      0         [15:0] turn counter, held while the lane is stopped
 ======= =============== ====== ========= ==================================================================
 
 A write stores the fields named and ignores other bits, which read as 0.
@@ -198,13 +200,17 @@ reset               minimum      effect of this reset alone
                                  stopped, the estimate queue emptied, the swap state cleared with bank 0
                                  active; ``cfg_ack``, ``est_valid``, ``tap_req`` stay low, and the converter
                                  sides of the FIFOs flush and wait; tap memories and the staging register keep
-                                 their contents
+                                 their contents; samples at the first two or three ``adc_clk_n`` edges after
+                                 the release are dropped
 ``cfg_rst_n``       160 ns       the ``cfg_clk`` side of the register port reset, ``cfg_ack`` low; an access
                                  in progress may or may not be done (order free), and the core side ends it
-``adc_rst_n_n``     48 ns        lane n's ADC side flushed; lane n stops and starts again at the first turn
-                                 marker after the release
-``dac_rst_n_n``     48 ns        lane n's DAC side flushed, ``dac_valid_n`` low; kicks written meanwhile are
-                                 dropped; kicks resume with the same latency once entries are visible again
+``adc_rst_n_n``     48 ns        lane n's ADC side flushed, and samples at the first four ``adc_clk_n`` edges
+                                 after the release dropped; lane n stops and starts again at the first turn
+                                 marker after them
+``dac_rst_n_n``     48 ns        lane n's DAC side flushed, ``dac_valid_n`` low; kicks written meanwhile or
+                                 before the third ``dac_clk_n`` edge after the release are dropped, and so may
+                                 be those of the three cycles after that edge; kicks resume with the same
+                                 latency once entries are visible again
 =================== ============ ============================================================================
 
 Each minimum covers the two-flop synchronizer of every peer-in-reset flag in the slowest clock that must see it, and the flush of the handshake behind it.

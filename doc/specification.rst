@@ -179,8 +179,8 @@ bits      field    value
 48:33     amp      ``(|fi'| + |fq'|) >> 4`` for active and first visits, else 0
 32:17     phase    ``ph'`` for active and first visits, else 0
 16:5      turn     turn counter t, bits 11:0
-4         unprep   the slot was unprepared
-3         missing  the slot was missing
+4         unprep   the outcome was unprepared
+3         missing  the outcome was missing
 2         first    the visit was a first visit
 1         sat      the kick was saturated
 0         active   the visit was active or first (state and history written)
