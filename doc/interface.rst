@@ -54,6 +54,9 @@ A new request may be raised once ``cfg_ack`` is low.
 ``cfg_rdata`` is 0 while ``cfg_ack`` is low, and 0 for a write.
 Every address is acknowledged. A read of an unmapped address returns 0, and a write to one has no effect.
 
+The port samples ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` on the rising edge of ``cfg_clk``, whose period is 20 ns.
+Each input must be settled within 9 ns of a rising edge, so that it is stable at the next one.
+
 Estimate stream
 ~~~~~~~~~~~~~~~
 

@@ -83,13 +83,28 @@ The turn counter restarts at 0.
 
 The lane measures the phase of each converter clock against its slot timer.
 Each converter domain toggles a flop on every edge.
-The toggle is synchronized to ``core_clk``, and the slot timer phase at which the synchronized toggle changes is kept in ``PHASE``.
+The toggle is synchronized to ``core_clk`` through two flops, and ``PHASE`` keeps the slot timer phase of the cycle in which the synchronized toggle changes.
+In what follows, T is the core period, core edge j falls at time jT, and cycle j is the cycle that begins at edge j.
+If the first synchronizer flop takes the toggle at edge k, ``PHASE`` shows the phase of cycle k+1.
+The converter edge then fell between (k-1)T - dt and kT - dt, where dt is the delay of the toggle from its converter clock to that flop.
+Without that delay the edge falls in cycle k-1, two cycles before the cycle that ``PHASE`` shows.
 Software chooses ``POP_CYCLE`` and ``TX_CYCLE`` from these phases so that each crossing takes place at least two cycles away from the other clock's sampling edge.
-``PHASE`` holds the phase in which a converter edge is first seen after its two synchronizer flops, so the edge itself falls two cycles earlier.
-The placement rule is then ``POP_CYCLE`` = ADC phase + 2 to + 6 and ``TX_CYCLE`` = DAC phase + 0 to + 4, both modulo 9.
+The placement rule is ``POP_CYCLE`` = ADC phase + 2 to + 6 and ``TX_CYCLE`` = DAC phase + 0 to + 4, both modulo 9.
 The lowest latency comes from ADC phase + 2 and DAC phase + 4.
 Because every clock is locked to the ring RF, the phases do not drift, and the latency from sample to kick is then the same after every converter restart.
 After a core reset the slot timer starts at a new phase, so the placement must be measured and set again.
+
+On the transmit side the toggle and the write pointer cross in opposite directions, so their delays add.
+The placement DAC phase + 4 leaves the pointer the least time before the ``dac_clk`` edge that must take it.
+With that setting the kick is pushed in cycle k+5, and the Gray write pointer moves at edge k+6.
+It reaches the first ``dac_clk`` synchronizer flop dw later, where dw is the delay of the pointer from ``core_clk`` to that flop.
+The ``dac_clk`` edge after the one that launched the toggle falls no earlier than (k+8)T - dt, so the pointer arrives 2T - dt - dw before the edge that must take it.
+The constraints bound every path between ``core_clk`` and ``dac_clk``, in both directions, to 600 ps, which keeps this margin at 577.8 ps or more.
+It must cover the 200 ps setup uncertainty of the converter clocks, the skew of each clock within the lane and the setup of the flop.
+With both skews at their limit of 80 ps (see Clock trees), about 218 ps remain for the setup.
+
+On the receive side the toggle and the write pointer both travel from ``adc_clk`` to ``core_clk``, and each is bounded to one core period.
+The pointer is therefore taken at most one edge after the toggle, and is visible a cycle before a pop at ADC phase + 2.
 
 Slot processing
 ~~~~~~~~~~~~~~~
@@ -256,7 +271,9 @@ Register port
 ~~~~~~~~~~~~~
 
 The host port is a four-phase request and acknowledge handshake on ``cfg_clk``.
-The request is synchronized to ``core_clk``, the access is done there, and the acknowledge is synchronized back.
+The port registers the request and the command (``cfg_we``, ``cfg_addr`` and ``cfg_wdata``) on ``cfg_clk``.
+The registered request is synchronized to ``core_clk``, and the core loads the registered command when it starts the access.
+The access is done there, and the acknowledge is synchronized back.
 Accesses to a lane's page are forwarded over that lane's register bus.
 
 Estimate stream
@@ -429,7 +446,7 @@ The table assumes that each placement register holds the earliest phase that the
    * - pop at phase ``POP_CYCLE`` of slot time n to phase 0 of slot time n+2
      - 18 - ``POP_CYCLE`` cycles
      - 16.0 ns
-   * - phase 0 of slot time n+2 to the ``dac_clk`` edge that first samples the write, which lies at least two cycles after ``TX_CYCLE``
+   * - phase 0 of slot time n+2 to the ``dac_clk`` edge that first samples the write, which comes at least 2T - dt - dw after the write pointer reaches the synchronizer (see Receive and sequencing)
      - under 11 cycles
      - 9.8 ns
    * - second ``dac_clk`` synchronizer flop and the load of the DAC output register

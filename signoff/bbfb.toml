@@ -55,8 +55,8 @@ reason = "scan_out is read only in shift mode; in functional mode nothing sample
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req", "u_register_port.ack", "u_register_port.cfg_running"]
-reason = "request, acknowledge and running flag of the register port handshake, each through a two-flop synchronizer"
+from = ["u_register_port.sampled_req", "u_register_port.ack", "u_register_port.cfg_running"]
+reason = "request (sampled on cfg_clk), acknowledge and running flag of the register port handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -74,5 +74,5 @@ reason = "each lane releases its resets through synchronizers of its own, which 
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_we", "cfg_addr", "cfg_wdata", "u_register_port.read_data"]
-reason = "the host holds the command until the acknowledge, which is captured only on the synchronized request; read data is held while the acknowledge is high and taken only on the synchronized acknowledge"
+from = ["u_register_port.sampled_we", "u_register_port.sampled_addr", "u_register_port.sampled_wdata", "u_register_port.read_data"]
+reason = "the sampled command leaves its cfg_clk registers at the same edge as the sampled request, and the core loads it only on the synchronized request, two core edges after the first synchronizer flop takes it, while the constraints bound its delay to one core period; the host holds it until the acknowledge; read data is held while the acknowledge is high and taken only on the synchronized acknowledge"

@@ -1451,6 +1451,143 @@ module bbfb_tb;
     check_lanes(4'hF);
   endtask
 
+  // host inputs that settle apart
+
+  int settle_count = 0;
+  longint settle_req_fs = 0;
+  longint settle_command_fs = 0;
+
+  // every input settles between 100 ps and 9 ns after its launching edge, which keeps the
+  // changes clear of both cfg_clk edges in a zero-delay netlist run.
+  function automatic void settle_times(int salt, output longint req_fs, output longint command_fs);
+    int unsigned h;
+    int early;
+    int late;
+    int anywhere;
+    h = hash3(9, settle_count, salt);
+    early = span(h, 100, 1500);
+    late = span(mix(h), 6500, 9000);
+    anywhere = span(mix(h ^ 32'h5A5A_5A5A), 100, 6000);
+    case (settle_count % 4)
+      0: begin
+        req_fs = early;
+        command_fs = late;
+      end
+      1: begin
+        req_fs = anywhere;
+        command_fs = anywhere + span(mix(mix(h)), 1500, 3000);
+      end
+      2: begin
+        req_fs = late;
+        command_fs = early;
+      end
+      default: begin
+        req_fs = span(mix(h), 100, 9000);
+        command_fs = span(mix(mix(h)), 100, 9000);
+      end
+    endcase
+    req_fs *= 1000;
+    command_fs *= 1000;
+  endfunction
+
+  task automatic host_drive(bit req, bit write, logic [15:0] addr, logic [31:0] wdata, longint req_fs,
+                            longint command_fs);
+    @(posedge cfg_clk);
+    fork
+      begin
+        wait_fs(req_fs);
+        cfg_req = req;
+      end
+      begin
+        wait_fs(command_fs);
+        cfg_we = write;
+        cfg_addr = addr;
+        cfg_wdata = wdata;
+      end
+    join
+  endtask
+
+  function automatic logic [15:0] decoy_addr(int unsigned h);
+    case (h % 4)
+      0: return ADDR_ID;
+      1: return ADDR_STAGE + 16'(h[7:4]);
+      2: return lane_addr(int'(h[9:8]), REG_BIN_SHIFT);
+      default: return lane_addr(int'(h[9:8]), REG_MASK0 + int'(h[11:10]));
+    endcase
+  endfunction
+
+  // once cfg_ack is high the host may change the command, so the next access starts over the
+  // junk put here or, every third time, over this access's own command
+  task automatic settled_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata);
+    longint req_fs;
+    longint command_fs;
+    int unsigned h;
+    int waited;
+    wait (!cfg_busy);
+    cfg_busy = 1'b1;
+    settle_times(0, req_fs, command_fs);
+    settle_req_fs = req_fs;
+    settle_command_fs = command_fs;
+    cfg_aborted = 1'b0;
+    host_drive(1'b1, write, addr, wdata, req_fs, command_fs);
+    cfg_req_fs = now_fs();
+    rdata = '0;
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      if (cfg_ack === 1'b1) break;
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("register access to %h not acknowledged", addr));
+        break;
+      end
+    end
+    rdata = cfg_rdata;
+
+    settle_times(1, req_fs, command_fs);
+    h = hash3(9, settle_count, 2);
+    if (settle_count % 3 == 2) host_drive(1'b0, write, addr, wdata, req_fs, command_fs);
+    else host_drive(1'b0, !write, decoy_addr(h), mix(h), req_fs, command_fs);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("cfg_ack for %h never fell", addr));
+        break;
+      end
+    end
+    settle_count++;
+    cfg_accesses++;
+    cfg_busy = 1'b0;
+  endtask
+
+  function automatic string settle_text();
+    return $sformatf("request %0.3f ns and command %0.3f ns after the cfg_clk edge", ns_of(settle_req_fs),
+                     ns_of(settle_command_fs));
+  endfunction
+
+  task automatic settled_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    settled_access(1'b1, addr, data, rdata);
+    if (rdata !== 32'h0) fail($sformatf("write %h returned cfg_rdata %h, %s", addr, rdata, settle_text()));
+    apply_write(addr, data);
+  endtask
+
+  task automatic settled_read(logic [15:0] addr);
+    logic [31:0] data;
+    logic [31:0] value_before;
+    logic [31:0] mask_before;
+    logic [31:0] value_after;
+    logic [31:0] mask_after;
+    expected_read(addr, value_before, mask_before);
+    settled_access(1'b0, addr, mix(hash3(9, settle_count, 3)), data);
+    expected_read(addr, value_after, mask_after);
+    if (((data ^ value_before) & mask_before) != 0 && ((data ^ value_after) & mask_after) != 0)
+      fail($sformatf("read %h = %h, expected %h (bits %h), %s", addr, data, value_after, mask_after, settle_text()));
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1499,6 +1636,37 @@ module bbfb_tb;
     end
     for (int n = 0; n < 4; n++) for (int a = 0; a < 12; a++) if (lane_setting_addr(a)) reg_check(lane_addr(n, a));
     for (int w = 0; w < 16; w++) reg_check(ADDR_STAGE + 16'(w));
+
+    // request and command settling apart within the input budget, in either order
+    settled_read(ADDR_ID);
+    for (int w = 0; w < 16; w++) begin
+      new_value = hash3(9, w, 4);
+      if (new_value == model.staging[w]) new_value = ~new_value;
+      settled_write(ADDR_STAGE + 16'(w), new_value);
+    end
+    settled_read(ADDR_STAGE + 16'd15);
+    for (int w = 0; w < 15; w++) settled_read(ADDR_STAGE + 16'(w));
+    settled_write(ADDR_SWAP, 32'h1);
+    settled_read(ADDR_SWAP);
+    settled_write(ADDR_ID, 32'h0);
+    settled_read(ADDR_ID);
+    settled_write(ADDR_SWAP, 32'h1);
+    settled_read(ADDR_SWAP);
+    for (int n = 0; n < 4; n++) begin
+      old_value = model.lanes[n].held[REG_BIN_SHIFT];
+      new_value = hash3(9, n, 5) & 32'hFFFF_FFF0;
+      new_value[3:0] = (old_value[3:0] == 4'(n + 1)) ? 4'(n + 9) : 4'(n + 1);
+      settled_write(lane_addr(n, REG_BIN_SHIFT), new_value);
+      old_value = model.lanes[n].held[REG_FREQ_INIT];
+      new_value = hash3(9, n, 6);
+      new_value[19:0] = ~old_value[19:0];
+      settled_write(lane_addr(n, REG_FREQ_INIT), new_value);
+    end
+    for (int n = 3; n >= 0; n--) begin
+      settled_read(lane_addr(n, REG_BIN_SHIFT));
+      settled_read(lane_addr(n, REG_FREQ_INIT));
+    end
+    settled_read(ADDR_ID);
 
     // register port reset in each cycle of a handshake; the access may or may not be done
     for (int k = 0; k < 10; k++) begin
@@ -1566,6 +1734,9 @@ module bbfb_tb;
     end
 
     // every reset together at its minimum length
+    // start early in a turn, because the reset turns the markers on and the bench cannot tell whether a
+    // lane sees a marker that comes just after the release.
+    for (int n = 0; n < 4; n++) while (gen_pos[n] < 8 || gen_pos[n] > 40) @(posedge adc_clk[n]);
     all_resets();
     reg_read(lane_addr(3, REG_CTRL), value, 1'b1);
     for (int n = 0; n < 4; n++) for (int a = 0; a < 19; a++) reg_check(lane_addr(n, a));

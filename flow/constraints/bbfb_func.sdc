@@ -62,15 +62,14 @@ set_input_delay {*}$outside -max 350 [get_ports est_ready]
 set_input_delay {*}$outside -min 0 [get_ports est_ready]
 
 # register port crossings
-# The request is synchronized to core_clk, and the core captures cfg_we,
-# cfg_addr and cfg_wdata two cycles later, which the host holds until the
-# acknowledge. The bound is the 9 ns port budget plus one core period, so the
-# data lands no later than the request.
-set_max_delay 9888.889 -ignore_clock_latency -from $cfg_inputs -to [get_clocks core_clk]
-# asynchronous clocks, so no hold relation
-set_false_path -hold -from $cfg_inputs -to [get_clocks core_clk]
-
-# The cfg side sends its running flag to core_clk through a synchronizer.
+# The port samples cfg_req, cfg_we, cfg_addr and cfg_wdata on cfg_clk, so the
+# port budget above times them into cfg_clk registers. The sampled request and
+# the sampled command leave those registers at the same cfg_clk edge; the
+# request reaches the core through a two-flop synchronizer, and the core loads
+# the command two core edges after the first flop takes the request, so the
+# command has two core periods from its launch, and this bound of one core
+# period keeps it a period ahead. The cfg side's running flag goes through a
+# synchronizer of its own.
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # asynchronous clocks, so no hold relation
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
@@ -95,12 +94,14 @@ if {[llength [get_cells -quiet u_lane_0/*]] > 0} {
     set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk_$lane]
     # asynchronous clocks, so no hold relation
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk_$lane]
-    # transmit FIFO: Gray write pointer, running flag and held storage
-    set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dac_clk_$lane]
+    # transmit FIFO: Gray write pointer, running flag and held storage; the
+    # placement rule's margin needs this and the DAC side's toggle each
+    # within 600 ps (see the lane constraints)
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dac_clk_$lane]
     # asynchronous clocks, so no hold relation
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dac_clk_$lane]
-    # transmit FIFO: Gray read pointer, running flag and toggles
-    set_max_delay 888.889 -ignore_clock_latency -from [get_clocks dac_clk_$lane] -to [get_clocks core_clk]
+    # transmit FIFO: Gray read pointer, running flag and toggles, 600 ps as above
+    set_max_delay 600 -ignore_clock_latency -from [get_clocks dac_clk_$lane] -to [get_clocks core_clk]
     # asynchronous clocks, so no hold relation
     set_false_path -hold -from [get_clocks dac_clk_$lane] -to [get_clocks core_clk]
   }

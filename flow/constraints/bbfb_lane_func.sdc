@@ -81,16 +81,23 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk]
 
 # The transmit FIFO sends its Gray write pointer and its running flag to
 # dac_clk, and the DAC output register reads the storage entry that the
-# pointer has made visible, which is held until it is read. One core period
-# keeps the pointer within one step and the storage ahead of it.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dac_clk]
+# pointer has made visible, which is held until it is read. The DAC side
+# returns its Gray read pointer, its running flag and its underflow and phase
+# toggles to core_clk.
+# The placement rule of the specification (Receive and sequencing) lets a
+# kick be pushed four core cycles after the phase that the DAC toggle shows.
+# The write pointer then moves 2T (1777.8 ps) before the dac_clk edge that
+# must take it, less the toggle's delay to the core's first synchronizer flop,
+# and it reaches the DAC side's first synchronizer flop a delay later again.
+# Each of the two delays is bounded to 600 ps, which leaves 577.8 ps for the
+# 200 ps setup uncertainty of the converter clocks, the skew of each clock
+# within the lane and the flop's setup.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dac_clk]
 # asynchronous clocks, so no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dac_clk]
 
-# The DAC side returns its Gray read pointer, its running flag and its
-# underflow and phase toggles to core_clk. One core period keeps the pointer
-# within one step.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks core_clk]
+# DAC side to core: read pointer, running flag and toggles (see above).
+set_max_delay 600 -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks core_clk]
 # asynchronous clocks, so no hold relation
 set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks core_clk]
 

@@ -35,6 +35,10 @@ module top_register_port (
 
   logic              cfg_running;
   logic              ack_cfg;
+  logic              sampled_req;
+  logic              sampled_we;
+  logic [15:0]       sampled_addr;
+  logic [31:0]       sampled_wdata;
 
   logic              request_seen;
   logic              cfg_running_core;
@@ -64,6 +68,24 @@ module top_register_port (
     end
   end
 
+  // The port samples its inputs on the rising edge of cfg_clk. Each input may
+  // settle at any time within the host's budget after the edge that launched
+  // it, so only a later edge orders the command against the request: the
+  // request and the command it carries leave these registers at the same edge.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n) begin
+      sampled_req <= 1'b0;
+    end else begin
+      sampled_req <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    sampled_we <= cfg_we;
+    sampled_addr <= cfg_addr;
+    sampled_wdata <= cfg_wdata;
+  end
+
   bbfb_sync #(.WIDTH(1)) u_ack_sync (
     .clk     (cfg_clk),
     .reset_n (cfg_reset_n),
@@ -86,7 +108,7 @@ module top_register_port (
   bbfb_sync #(.WIDTH(1)) u_request_sync (
     .clk     (clk),
     .reset_n (reset_n),
-    .d       (cfg_req),
+    .d       (sampled_req),
     .q       (request_seen)
   );
 
@@ -121,12 +143,15 @@ module top_register_port (
     end
   end
 
-  // cfg_addr, cfg_we and cfg_wdata are held by the host until the ack
+  // The sampled command left its registers at the cfg_clk edge that raised
+  // sampled_req, and the host holds it until the ack. start comes two core
+  // edges after the first synchronizer flop takes sampled_req, so the command
+  // has two core periods to arrive; the constraints bound it to one.
   always_ff @(posedge clk) begin
     if (start) begin
-      command_we <= cfg_we;
-      command_addr <= cfg_addr;
-      command_wdata <= cfg_wdata;
+      command_we <= sampled_we;
+      command_addr <= sampled_addr;
+      command_wdata <= sampled_wdata;
     end
   end
 
