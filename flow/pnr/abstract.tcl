@@ -52,3 +52,33 @@ if {[scan $stage %d] < 6} {
   puts -nonewline $channel $text
   close $channel
 }
+
+# The model leaves the inputs without a transition limit, so the level above
+# would drive them over long wires with any slew. Each data input gets the
+# kit's limit, so that the top repairs its wires to the lane's pins.
+set limit_ps 320
+set channel [open $build_dir/$name.lib]
+set lines [split [read $channel] "\n"]
+close $channel
+regexp {time_unit\s*:\s*"?1(ps|ns)"?} [join $lines "\n"] -> unit
+set limit [expr {$unit eq "ns" ? $limit_ps / 1000.0 : $limit_ps}]
+set clock_ports {core_clk adc_clk dac_clk scan_clk}
+set group ""
+set text {}
+set limited 0
+foreach line $lines {
+  lappend text $line
+  if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind group]} continue
+  if {[regexp {^\s*direction\s*:\s*input\s*;} $line] && [regsub {\[.*} $group {}] ni $clock_ports} {
+    regexp {^\s*} $line indent
+    lappend text "${indent}max_transition : $limit;"
+    incr limited
+  }
+}
+set channel [open $build_dir/$name.lib w]
+puts -nonewline $channel [join $text "\n"]
+close $channel
+puts "$name: transition limit of $limit_ps ps on $limited input groups"
+if {$limited == 0} {
+  error "no input pin found in $build_dir/$name.lib"
+}
