@@ -169,8 +169,11 @@ check-latency-bad:
 	python3 tests/cases/lane_latency_against_rule.py
 
 # clock tree, routing and final stage
-# The tree and the router run one level at a time, so they take eight threads.
-ROUTE_THREADS := 8
+# The tree and the router take more threads than the placer. The top runs
+# alone after its lane, so it takes twelve. Each count is fixed, so that a
+# level's results repeat.
+route_threads_bbfb_lane := 8
+route_threads_bbfb := 12
 
 $(BUILD)/%/.stamp/cts: $(BUILD)/%/5_place.odb flow/pnr/cts.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/constraints/%_func.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -194,17 +197,17 @@ $(BUILD)/%/.stamp/final: $(BUILD)/%/7_grid.odb flow/pnr/final.tcl flow/pnr/setup
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/.stamp/cts
-	$(call run,$*,6_cts,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/cts.tcl)
+	$(call run,$*,6_cts,NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/cts.tcl)
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/.stamp/route
-	$(call run,$*,7_route,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/route.tcl)
+	$(call run,$*,7_route,NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/route.tcl)
 
 # The last violations are repaired on the routed database, against extracted parasitics.
 # A level that skips one of these stages copies its database, and Tcl's copy
 # keeps the old date, so each stage's database is touched once it is written.
 $(BUILD)/%/7_eco.odb: $(BUILD)/%/.stamp/eco
-	$(call run,$*,7_eco_shift,ECO_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco.tcl)
-	$(call run,$*,7_eco,ECO_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco.tcl)
+	$(call run,$*,7_eco_shift,ECO_MODE=shift NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/eco.tcl)
+	$(call run,$*,7_eco,ECO_MODE=func NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/eco.tcl)
 	@touch $@
 
 # Hold misses left by the ECO's routing go to a slower flavour of their launching register.
@@ -216,8 +219,8 @@ $(BUILD)/%/7_swap.odb: $(BUILD)/%/.stamp/swap
 # The shift balance of a level's clock trees is trimmed on the routed database,
 # and hold is mended in both modes, shift first.
 $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
-	$(call run,$*,7_trim_shift,TRIM_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
-	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	$(call run,$*,7_trim_shift,TRIM_MODE=shift NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/eco_trim.tcl)
+	$(call run,$*,7_trim,TRIM_MODE=func NUM_THREADS=$(route_threads_$*) $(OPENROAD) flow/pnr/eco_trim.tcl)
 	@touch $@
 
 # The top's side of the lane boundary is mended on the routed top after the
@@ -229,8 +232,8 @@ $(TOP)/.stamp/port: $(TOP)/7_trim.odb flow/pnr/eco_port.tcl flow/pnr/setup.tcl f
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/7_port.odb: $(TOP)/.stamp/port
-	$(call run,bbfb,7_port_shift,PORT_MODE=shift NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_port.tcl)
-	$(call run,bbfb,7_port,PORT_MODE=func NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_port.tcl)
+	$(call run,bbfb,7_port_shift,PORT_MODE=shift NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_port.tcl)
+	$(call run,bbfb,7_port,PORT_MODE=func NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_port.tcl)
 	@touch $@
 
 # Transition at the lane inputs is mended on the routed top after the port ECO,
@@ -241,7 +244,7 @@ $(TOP)/.stamp/slew: $(TOP)/7_port.odb flow/pnr/eco_slew.tcl flow/pnr/setup.tcl f
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/7_slew.odb: $(TOP)/.stamp/slew
-	$(call run,bbfb,7_slew,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/pnr/eco_slew.tcl)
+	$(call run,bbfb,7_slew,NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_slew.tcl)
 	@touch $@
 
 $(TOP)/.stamp/grid: $(TOP)/7_slew.odb
