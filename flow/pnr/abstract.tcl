@@ -62,14 +62,21 @@ set lines [split [read $channel] "\n"]
 close $channel
 regexp {time_unit\s*:\s*"?1(ps|ns)"?} [join $lines "\n"] -> unit
 set limit [expr {$unit eq "ns" ? $limit_ps / 1000.0 : $limit_ps}]
-set clock_ports {core_clk adc_clk dac_clk scan_clk}
+set clock_pins {}
+set group ""
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group
+  if {[regexp {^\s*clock\s*:\s*true\s*;} $line]} {
+    lappend clock_pins $group
+  }
+}
 set group ""
 set text {}
 set limited 0
 foreach line $lines {
   lappend text $line
-  if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind group]} continue
-  if {[regexp {^\s*direction\s*:\s*input\s*;} $line] && [regsub {\[.*} $group {}] ni $clock_ports} {
+  if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group]} continue
+  if {[regexp {^\s*direction\s*:\s*input\s*;} $line] && $group ni $clock_pins} {
     regexp {^\s*} $line indent
     lappend text "${indent}max_transition : $limit;"
     incr limited
