@@ -20,9 +20,9 @@ bbfb_lane,die_area_um2,21599.6
 bbfb_lane,excepted_endpoints,1050
 bbfb_lane,exceptions,14
 bbfb_lane,hold_slack_ns,0.005538
-bbfb_lane,max_delays_ns,0.888889
+bbfb_lane,max_delays_ns,1.48889
 bbfb_lane,period_ns,0.888889
-bbfb_lane,power_mw,39.7394
+bbfb_lane,power_mw,39.5697
 bbfb_lane,setup_slack_ns,0.016754
 bbfb_lane,synth_cells,32604
 bbfb_lane,timed_endpoints,18195
