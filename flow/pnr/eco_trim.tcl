@@ -114,18 +114,25 @@ hold_line "after the slew repair"
 set added {}
 set changed {}
 if {$mode eq "shift"} {
-  # the clock mux pins that the scan delay chain of the ECO drives
+  # The clock mux pins that scan_clk reaches through buffers and through the
+  # ECO's delay cells. The ECO adds no delay cell where the lanes' registers
+  # are already early enough, so the pins are found from the port.
   set mux_pins {}
   foreach inst [$block getInsts] {
-    if {![string match scan_clk_mux_delay_* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[string match *clock_mux* [[$iterm getInst] getName]]} {
+    if {![string match *clock_mux* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      while {[set driver [$net getFirstOutput]] ne "NULL"
+             && [set input [[$driver getInst] findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+      if {$driver eq "NULL" && "scan_clk" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
         lappend mux_pins $iterm
       }
     }
   }
   if {[llength $mux_pins] == 0} {
-    error "trim: no clock mux pin behind a scan delay cell"
+    error "trim: scan_clk reaches no clock mux pin"
   }
   puts $summary "trim: mux pins [lmap iterm $mux_pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]"
 
