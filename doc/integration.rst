@@ -11,6 +11,9 @@ Both levels were built by the flow of commit e4b8870; the routed top then took t
 The release run, ``make signoff`` in a fresh clone of commit 2410615 on the same databases, signed off both levels again with the release bars (``--release``) on GDS streamed anew without dates (lane ``4d3389ad``, top ``5d700246``), and ran every project check again: every figure on this page came out the same.
 The hand-off views are that run's.
 
+These figures and views are release 1.0's, whose register port took its command from the pins on ``core_clk`` and whose transmit crossings were bounded to one core period.
+The sources have since changed both (the port samples its inputs on the rising edge of ``cfg_clk``, and the transmit crossings are bounded to 600 ps each way), and the block built from them has not yet been signed off at the top, so no view of it is handed off yet.
+
 ===================== ===================================================================================
 run                   what it is
 ===================== ===================================================================================

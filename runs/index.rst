@@ -50,12 +50,21 @@ release run,     bbfb       8_final     +1.6     0        +5.1      0         0 
 fresh clone
 slew ECO (set    bbfb       8_final     -0.04    -0.04    +1.9      0         0                       top slew ECO
 aside)
+fourth pass,     bbfb_lane  8_final     +16.8    0        +5.5      0         0     4673.8            fourth pass
+sign-off
+fourth pass,     bbfb       6_cts       +36.3    0        +3.1                        2135.8            fourth pass
+tree
+fourth pass,     bbfb       7_eco       -36.4    -129.5   +2.4      0         0                       fourth pass
+ECO, extracted                                   (FF)
+fourth pass,     bbfb       7_swap      +16.0    0        +3.5                                        fourth pass
+swap                                             (FF)
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
-The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, the top port ECO, the release run from a fresh clone and the top slew ECO, beside this page.
+The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, the top port ECO, the release run from a fresh clone, the top slew ECO and the fourth pass, beside this page.
 The release run signed off the third-pass databases again at commit 204e0c8: the lane gives SIGNOFF PASS and the top failed only its IR drop (3.29% against 2.0%). The grid ECO of commit 350223f added M7 and M8 straps over the lanes, and the top then passed every check with a drop of 1.45%.
 The second pass's hold figures are functional; shift hold was -83.1 ps at FF after the route and -24.7 ps at SS after the trim, and that run's DRC count is the sign-off deck's, which found nothing to judge beyond the classes that stock blocks break.
 The top's tree row is the placement estimate after its repair, at commit 3f61c8e.
 The routed top rows are sign-off's figures (its setup and functional hold equal the flow's after the swap).
 The release run from a fresh clone (commit 2410615) signed off both levels again under the release bars on the same databases, whose GDS had been streamed anew without dates.
 The slew ECO row is the top's sign-off on the session's database (setup at SS, stopped after its timing and electrical checks had failed on 14 slew misses); its hold figure is the session's extracted figure at FF.
+The fourth pass's top rows are the flow's own summaries (the tree's after its repair with placement parasitics, the ECO's and swap's extracted), not sign-off's.

@@ -1,0 +1,73 @@
+Fourth pass: register port and transmit crossings
+=================================================
+
+The fourth pass rebuilds both levels for two faults and one change of the lane's views.
+
+* The register port took ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` straight from the pins on ``core_clk``, about two core cycles after the first synchronizer flop had taken the raw ``cfg_req``.
+  A host that raised the request early and settled the command late, within its 9 ns budget, had its access done with the stale command: a write went to another address or became a read, and a read of ``ID`` returned 0.
+  The port now registers all four inputs on ``cfg_clk``; the registered request is synchronized and the core loads the registered command (commit 1874d13).
+* Each transmit crossing was bounded to one core period, but at ``TX_CYCLE`` = DAC phase + 4 the write pointer has only 2T - dt - dw before the ``dac_clk`` edge that must take it.
+  Both directions between ``core_clk`` and ``dac_clk`` are now bounded to 600 ps, which leaves at least 577.8 ps for uncertainty, skew and setup.
+* The lane's timing views now carry the kit's 320 ps transition limit on every data input (commit 90a986a, clock pins found by their attribute in a846118), so that the top's placement repairs its wires to the lane pins; the earlier passes left that to repairs on the routed top, which failed twice.
+
+The build folder was empty at the start, so both levels were built from the sources.
+
+Bench
+-----
+
+The regs run of the testbench gained a host that settles the request and the command apart within 9 ns of one ``cfg_clk`` edge (request early and command late, the reverse, and both at random), with writes and reads on the global, staging and lane pages and junk or stale values on the command pins between accesses.
+On the old port (the bench built with Verilator and the port of commit ec21146) the run fails with 31 to 40 errors for each of seeds 1 to 6:
+
+.. code-block:: text
+
+   ERROR 31937.000 ns: read 0000 = 95acecaa, expected bbfb0001 (bits ffffffff), request 0.859 ns and command 6.787 ns after the cfg_clk edge
+   ERROR 34657.000 ns: read 010f = 310bd96b, expected 2014cfba (bits ffffffff), request 4.420 ns and command 6.714 ns after the cfg_clk edge
+   ERROR 40097.000 ns: read 1104 = 00017d52, expected 00000002 (bits ffffffff), request 1.123 ns and command 3.704 ns after the cfg_clk edge
+   BENCH FAIL
+
+On the new port every run passes.
+The longer accesses had moved the regs run's final resets onto a turn marker (``lane 0 marker at edge 8401 falls inside a stop window``, a fault of the bench's timing), so the run now waits until every lane is 8 to 40 slots into its turn before them.
+``signoff run --only lock,design,bench,mutants,coverage`` passes at both levels (top: bench 25 of 25; lane: 18 of 18), with the three control survivors listed in the README; the four-state check and the lane latency check pass (31.0 to 45.4 ns over 162 points).
+
+Lane
+----
+
+The lane flow of commit a846118 ran from an empty folder in 65 minutes (eight threads for the tree, route and ECO, four elsewhere): route 28 minutes, ECO 24, everything else under 5 each.
+Its stage summaries equal the third pass's (tree +29.6 ps setup and +2.8 ps hold after repair, route -5.0 ps, ECO +16.8 ps setup and -1.7 ps hold at FF extracted, swap +5.5 ps), so the tighter transmit bounds cost nothing.
+
+.. code-block:: text
+
+   SIGNOFF PASS bbfb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=4673.8 ... power_mw=39.57 ... setup_slack_ns=0.016754 hold_slack_ns=0.005538 ...
+
+The run (``signoff run signoff/bbfb_lane.toml -j 7 --record``) took 80 minutes beside the top's flow and the function checks.
+On its extracted SS parasitics the transmit crossings keep 286.3 ps of slack from ``core_clk`` to ``dac_clk`` (the held storage into ``dac_data[3]``) and 388.8 ps from ``dac_clk`` to ``core_clk`` (the read pointer's first synchronizer flop), against the 600 ps bounds and their 200 ps uncertainty.
+The lane's GDS hash is ``df169d07``.
+
+Top
+---
+
+The top's flow (twelve threads for the tree, route and ECO stages, commit b15416d) ran from the fourth-pass lane's views:
+
+.. code-block:: text
+
+   placement estimate: worst slack 53.4 ps, total negative slack 0.0 ps
+   global route estimate: worst slack 19.8 ps, total negative slack 0.0 ps
+   tree only: setup 23.4 ps (tns 0.0), hold -40.8 ps (tns -5554.5)
+   after repair: setup 36.3 ps (tns 0.0), hold 3.1 ps (tns 0.0)
+   hold buffers: 1387, 101.1 um2 of 2135.8 um2 standard cells (4.73%)
+   global route: setup -146.1 ps (tns -3969.5), hold -23.1 ps (tns -1090.7)
+   after repair: setup -93.4 ps (tns -1621.7), hold -19.0 ps (tns -539.6)
+   after the ECO, extracted: setup SS -36.4 ps (tns -129.5), hold SS 25.4 ps, hold FF 2.4 ps (tns 0.0), hold TT 13.8 ps
+   setup round 1, 46 cells made faster: setup SS 16.0 ps, hold SS 25.4 ps, hold FF 3.5 ps, hold TT 12.4 ps
+
+The limit in the lane's views did its work at placement.
+On the tree's placement parasitics at SS only the four lanes' ``scan_mode`` pins were over 320 ps among the lane inputs (held by case analysis in the functional mode, and repaired by the ECO's slew session with it free), where the third pass's routed top had 512 over on the same kind of estimate.
+The ECO's detailed route went from 16,926 violations to 0 and took 100 minutes; the whole ECO stage took 6,013 s beside the lane's sign-off and the function checks.
+After the swap the top meets setup by 16.0 ps at SS on the flow's extraction, against 6.4 ps at the same stage of the third pass.
+
+The trim then stopped at once: ``Error: eco_trim.tcl, 178 trim: no clock mux pin behind a scan delay cell``.
+The ECO had balanced the shift clock with no delay cell ahead of the top's clock muxes (``scan clock: 0 delay cells ahead of the clock muxes``, the lanes' registers already 19.8 ps ahead of the top's), and the trim took its mux pins from those cells alone.
+It now finds the pins that ``scan_clk`` reaches through buffers and delay cells (commit 3a0a899), which gives ``u_cfg_clock_mux/B1`` and ``u_core_clock_mux/B1`` on the swapped top, the same pins that the ECO names; the stage was started again from the swapped database.
+
+The trim, the port ECO, the grid ECO and the final stage of the top were still to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.

@@ -13,16 +13,27 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
+The sources at this commit differ from those of release 1.0 in three ways, so both levels are being built again (the fourth pass, `runs/fourth-pass.rst`):
+
+* the register port samples `cfg_req`, `cfg_we`, `cfg_addr` and `cfg_wdata` on `cfg_clk`, and the core loads the registered command (commit 1874d13); the port of release 1.0 could do an access with a stale command when the host settled the command after the request within its 9 ns budget, which a new case of the testbench shows;
+* the transmit crossings between `core_clk` and `dac_clk` are bounded to 600 ps each way in place of one core period, which the placement rule's `TX_CYCLE` = DAC phase + 4 needs (same commit);
+* the lane's timing views carry the kit's 320 ps transition limit on every data input, so that the top repairs its wires to the lane pins from placement on (commits 90a986a and a846118).
+
+The lane has been rebuilt from an empty build folder and signed off at commit a846118: SIGNOFF PASS with 28 checks passed (`signoff run signoff/bbfb_lane.toml -j 7 --record`), with the same setup, hold and area as release 1.0.
+The top's fourth pass had not reached its GDS when these figures were written, so **the top of the current sources has not been signed off**, and neither have the flat timing and hand-off checks been run on it; how far it got is in `runs/fourth-pass.rst`.
+The top's figures below are release 1.0's, on the sources of commit 2410615, and they do not describe the current register port.
+
 Release 1.0 of the block is made from the third-pass databases, built by the flow of commit e4b8870, with two scripted stages on the routed top: the port ECO's shift session (hold out of the lanes, commit 60ad93d) and the grid ECO over the lanes (commit 350223f); see `runs/top-port-eco.rst` and `runs/boundary-timing.rst`.
 Both levels were signed off on these databases at commit 60ad93d, and again by the release run: `make signoff` in a fresh clone of commit 2410615 with `build/` linked to the build cache, each level with the release bars (`--release`), which streamed both GDS anew without dates (`runs/release-run.rst`).
-The flow at the current commit builds the same databases and GDS: its new slew ECO stage is set aside and copies its input (`runs/top-slew-eco.rst`).
-The block is **not signed off**. Both levels give SIGNOFF PASS, but the flat timing across the hierarchy misses setup on two tap return endpoints by up to 2.3 ps and fails its transition check on 572 pins at SS, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
+Release 1.0 is **not signed off** either. Both levels give SIGNOFF PASS, but the flat timing across the hierarchy misses setup on two tap return endpoints by up to 2.3 ps and fails its transition check on 572 pins at SS, and the read-back of the hand-off views misses its 10 ps limit against flat timing.
 Each stands in `signoff/pending` or below with its figure and cause.
 
 | level | verdict | run |
 |---|---|---|
-| `bbfb_lane` | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --release` in `make signoff` at commit 2410615 (fresh clone); figures recorded by `-j 7 --record` at commit 60ad93d |
-| `bbfb` | SIGNOFF PASS, 29 checks passed, 5 not applicable | `signoff run signoff/bbfb.toml -j 14 --release` in the same `make signoff`, after the lane's; figures recorded by `-j 14 --record` at commit 60ad93d |
+| `bbfb_lane`, current sources | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 7 --record` at commit a846118, on the lane built from an empty folder |
+| `bbfb`, current sources | not run | the fourth pass had not reached the top's GDS |
+| `bbfb_lane`, release 1.0 | SIGNOFF PASS, 28 checks passed, 6 not applicable | `signoff run signoff/bbfb_lane.toml -j 14 --release` in `make signoff` at commit 2410615 (fresh clone); figures recorded by `-j 7 --record` at commit 60ad93d |
+| `bbfb`, release 1.0 | SIGNOFF PASS, 29 checks passed, 5 not applicable | `signoff run signoff/bbfb.toml -j 14 --release` in the same `make signoff`, after the lane's; figures recorded by `-j 14 --record` at commit 60ad93d |
 
 The top's static IR drop is 1.45% on VDD and 1.48% on VSS with each lane drawing its own run's power (limit 2.0% per rail); the grid ECO stage added M7 and M8 straps over the lanes for it.
 The testbench passes on the routed netlists of both levels from three random starts and from all ones, which also fill the SRAMs (sign-off's gate simulation, 24 of 24 at each level).
@@ -38,6 +49,7 @@ The top's LEF leaves M7 open outside the top's own M7 wires (none of the reserve
 The RTL is frozen as of commit 5e96d01, the last change to `rtl/`, which narrowed the tap port to `TAPS` x 16 bits because the lane's first sign-off run found 128 unread inputs.
 Coverage (lane: 99.0% of lines and 98.3% of branches) is part of CI from this point on.
 Later RTL changes need a reason from a report, a review or a failing test.
+The one since is the register port of commit 1874d13, for the testbench's case of a command that settles after the request.
 
 The outline that the 52% starting utilization of the lanes gives is 507.276 x 263.250 um (133,540 um2, 1.93:1), with the long side facing south.
 Each lane is 118.692 x 181.980 um.
@@ -45,6 +57,7 @@ Both outlines are goals of the sign-off limits.
 
 ### Targets
 
+The lane's rebuild at commit a846118 gave the same setup, hold, cell area and IR drop as below, and 39.6 mW in place of 39.7.
 Figures come from the release run above (`make signoff` at commit 2410615, the same figures as the sign-off runs of commit 60ad93d) and from the project checks that it ran on the sign-off outputs, on the databases of the flow of commit e4b8870 with the top's port ECO (shift session) of commit 60ad93d and grid ECO of commit 350223f.
 
 | target | limit | measured | source |
@@ -83,6 +96,9 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 
 ### Open items
 
+* The top of the current sources has not been signed off: its fourth pass had not reached the GDS when this was written (`runs/fourth-pass.rst` gives the stage it reached), so its sign-off, the flat timing across the hierarchy, the level shares, the top's shift simulation and both levels' hand-off views are still to run on it. `doc/integration.rst` gives release 1.0's figures, on the earlier register port.
+* Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
+* The lane latency table of the specification counts converter edges without the crossing delays. A cycle model of the RTL with those delays (written for the check, not kept in the repository) moved the worst case from 46.1 to about 47 ns and the shortest from 30.3 to about 29.8 ns, both within the 64 ns limit; `make check-latency` simulates the RTL without delays. The same model puts the sampling edge of the table's third row up to 12 core periods, not 11, after phase 0 at DAC phase + 4; the table's total agrees with the model.
 * Flat timing misses (pending row `flat-timing`). Setup at SS misses by 2.3 and 0.6 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. The flat transition check fails in every mode and corner: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them lane input cells behind the top's wires, because the lane's views set no limit on their inputs; lane 3's `core_clk` pin reaches its clock mux at 381.3 ps. The second pass missed the tap return by 42.8 ps and the third by 2.6 ps; a third attempt, a slew repair on the routed top with the kit's limit on the lane inputs, was set aside because legalization moved its 984 buffers off the lanes into the band above them, 91 inputs stayed over the limit and setup fell to -51.7 ps (`runs/top-port-eco.rst`). A second slew repair on the routed top (stage `7_slew`) repeated with strong buffers only, repeated every wire over 150 um, freed the 1,106 signal nets that the trim had left don't-touch (on which 89 of the misses sat) and repaired setup after it; on its estimates it left 1 lane input over the limit, but after routing 8 were over (worst 389.0 ps) and the top's own sign-off failed slew on 14 of the top's pins (worst 378.1 ps) and setup by 0.04 ps, so it was set aside too (`runs/top-slew-eco.rst`). Both repairs judged wires that the detailed route then led over M2 and M3 by estimates that it did not keep. The shift hold misses of release 1.0's first build (-2.7 ps) are closed by the port ECO's shift session (+6.1 ps).
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 98.2 ps apart in shift at SS, 58.9 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425.0 ps apart).
 * The fix for both, for the next pass of both levels: the kit's transition limit on the lane's inputs in its views and the matching transition in its constraints, so that the top's placement and tree leave room for the repeaters; a clock buffer beside each lane's `core_clk` pin before the top's tree is built (the top's wire ahead of the pins is 73.5 and 136.1 ps of Elmore delay for lanes 0 and 3); views whose check arcs carry the level's OCV, with early clock-to-output arcs for hold. The port ECO's shift session derates the lanes' arcs early by 0.92 to stand in for the last of these, a factor read from one flat path.
