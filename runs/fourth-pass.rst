@@ -70,4 +70,32 @@ The trim then stopped at once: ``Error: eco_trim.tcl, 178 trim: no clock mux pin
 The ECO had balanced the shift clock with no delay cell ahead of the top's clock muxes (``scan clock: 0 delay cells ahead of the clock muxes``, the lanes' registers already 19.8 ps ahead of the top's), and the trim took its mux pins from those cells alone.
 It now finds the pins that ``scan_clk`` reaches through buffers and delay cells (commit 3a0a899), which gives ``u_cfg_clock_mux/B1`` and ``u_core_clock_mux/B1`` on the swapped top, the same pins that the ECO names; the stage was started again from the swapped database.
 
-The trim, the port ECO, the grid ECO and the final stage of the top were still to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
+The trim's shift session took 54 minutes and left the shift mode with 16.1 ps of hold at SS, -0.4 ps at TT and -11.4 ps at FF on its extraction:
+
+.. code-block:: text
+
+   shift, before: setup SS 3103.8 ps, hold SS 1.0 ps, TT -34.7 ps, FF -63.5 ps
+   shift, round 4, 8 cells: setup SS 3235.2 ps, hold SS -38.0 ps, TT -42.5 ps, FF -42.4 ps
+   shift, round 5 taken back: setup SS 3235.2 ps, hold SS -38.0 ps, TT -42.5 ps, FF -42.4 ps
+   shift, after the hold repair: setup SS 3139.6 ps, hold SS 25.4 ps, TT 12.8 ps, FF 5.0 ps
+   shift, after, extracted: setup SS 3122.8 ps, hold SS 16.1 ps, TT -0.4 ps, FF -11.4 ps
+   func, before: setup SS -30.2 ps, hold SS 16.1 ps, TT -0.4 ps, FF -11.4 ps
+
+Its hold repair cost the functional mode 46 ps of setup, from +16.0 to -30.2 ps at SS.
+An OpenSTA session on the trim's database and SPEF at SS (functional constraints) gives five endpoints below zero:
+
+.. code-block:: text
+
+   u_estimate_queue.count[4]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1250.0 1280.5  -30.5 (VIOLATED)
+   u_estimate_queue.count[3]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1244.6 1270.0  -25.4 (VIOLATED)
+   u_estimate_queue.read_pointer[3]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1248.4 1265.7  -17.4 (VIOLATED)
+   u_estimate_queue.count[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1256.3 1265.3   -9.0 (VIOLATED)
+   u_lane_0/tap_data[363] (bbfb_lane)   1199.7 1207.1   -7.4 (VIOLATED)
+
+The first four start at ``est_ready``, which reaches the estimate queue through four hold buffers.
+Three of them (``hold15568``, ``hold15569`` and ``hold15570``) are not in the swapped database and are in the trim's: the shift session's hold repair put them on the port, where the shift mode times ``est_ready`` as a scan-clocked input, without seeing the functional setup of the same wire.
+Neither the trim's functional session nor the port ECO repairs setup, so the top would reach sign-off with this miss.
+The fix is for the next run of the top: the shift session's hold repair must not take ``est_ready``'s functional margin (a setup repair in the functional mode after the trim, or hold cells for the shift mode placed only on the scan branch of that port), and the tap return into lane 0 wants the same setup repair.
+
+The trim's functional session, the port ECO, the grid ECO and the final stage of the top were still running or to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
+The shift simulation of the routed lane passes (12 chains, 484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``), and so do the lane's floorplan check and the flow check of CI (``make ci-flow check-floorplan check-floorplan-bad``).
