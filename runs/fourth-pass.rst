@@ -97,5 +97,17 @@ Three of them (``hold15568``, ``hold15569`` and ``hold15570``) are not in the sw
 Neither the trim's functional session nor the port ECO repairs setup, so the top would reach sign-off with this miss.
 The fix is for the next run of the top: the shift session's hold repair must not take ``est_ready``'s functional margin (a setup repair in the functional mode after the trim, or hold cells for the shift mode placed only on the scan branch of that port), and the tap return into lane 0 wants the same setup repair.
 
-The trim's functional session, the port ECO, the grid ECO and the final stage of the top were still running or to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
+The trim's functional session (37 minutes) left setup at -30.2 ps and shift hold at -11.3 ps at FF, and the port ECO's shift session did not move that hold:
+
+.. code-block:: text
+
+   func, after, extracted: setup SS -30.2 ps, hold SS 16.2 ps, TT -0.3 ps, FF -11.3 ps
+   shift, before: setup SS 3089.8 ps, hold SS 16.2 ps, TT -0.3 ps, FF -11.3 ps
+   shift, after the hold repair: setup SS 3089.8 ps, hold SS 16.2 ps, TT -0.3 ps, FF -11.3 ps
+
+In shift mode at FF, on the trim's database and SPEF, only one endpoint misses: the scan link from ``u_estimate_queue.g_capture[1].value[34]`` into ``u_estimate_queue.entry[60]``'s scan input (-11.3 ps, the flop's output straight to the next one's input).
+Its net is one of 887 signal nets that the trim marks don't-touch once it has routed them again and never frees, so no later hold repair may buffer it.
+This is the same cause that the slew ECO of the third pass met (1,106 such nets there), and the trim must free its nets after routing them.
+
+The port ECO's functional session, the grid ECO and the final stage of the top were still running or to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
 The shift simulation of the routed lane passes (12 chains, 484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``), and so do the lane's floorplan check and the flow check of CI (``make ci-flow check-floorplan check-floorplan-bad``).

@@ -97,7 +97,8 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 ### Open items
 
 * The top of the current sources has not been signed off: its fourth pass had not reached the GDS when this was written (`runs/fourth-pass.rst` gives the stage it reached), so its sign-off, the flat timing across the hierarchy, the level shares, the top's shift simulation and both levels' hand-off views are still to run on it. `doc/integration.rst` gives release 1.0's figures, on the earlier register port.
-  On the way, the trim's shift session put three hold buffers on `est_ready` and took the functional setup of the top from +16.0 to -30.2 ps at SS (estimate queue count, and -7.4 ps on the tap return into lane 0); no later stage of the top repairs setup, so the next run of the top needs a functional setup repair after the trim.
+  On the way, the trim's shift session put three hold buffers on `est_ready` and took the functional setup of the top from +16.0 to -30.2 ps at SS (estimate queue count, and -7.4 ps on the tap return into lane 0); no later stage of the top repairs setup, so the next run of the top needs a functional setup repair after the trim. The trim also leaves the 887 signal nets that it routes again marked don't-touch, so that no later hold repair mends the one shift hold miss left (-11.3 ps at FF on a scan link in the estimate queue); the trim must free them.
+* The testbench's wait for `cfg_ack` to fall is written twice, in the common access task and in the host timing case (`duplicates` lists the pair); folding them waits for the next change of the bench, since the bench's checks take about an hour here.
 * Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
 * The lane latency table of the specification counts converter edges without the crossing delays. A cycle model of the RTL with those delays (written for the check, not kept in the repository) moved the worst case from 46.1 to about 47 ns and the shortest from 30.3 to about 29.8 ns, both within the 64 ns limit; `make check-latency` simulates the RTL without delays. The same model puts the sampling edge of the table's third row up to 12 core periods, not 11, after phase 0 at DAC phase + 4; the table's total agrees with the model.
 * Flat timing misses (pending row `flat-timing`). Setup at SS misses by 2.3 and 0.6 ps on the tap return into `u_lane_3/tap_data[189]` and `u_lane_0/tap_data[369]`, which the top's own sign-off meets. The top drives those pins with 334 and 702 ps transitions over long wires, and the lane's Liberty setup arcs are scalar values taken with a sharp input, so the lane's input buffer is 167 and 344 ps slower in place than the views allow. The flat transition check fails in every mode and corner: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them lane input cells behind the top's wires, because the lane's views set no limit on their inputs; lane 3's `core_clk` pin reaches its clock mux at 381.3 ps. The second pass missed the tap return by 42.8 ps and the third by 2.6 ps; a third attempt, a slew repair on the routed top with the kit's limit on the lane inputs, was set aside because legalization moved its 984 buffers off the lanes into the band above them, 91 inputs stayed over the limit and setup fell to -51.7 ps (`runs/top-port-eco.rst`). A second slew repair on the routed top (stage `7_slew`) repeated with strong buffers only, repeated every wire over 150 um, freed the 1,106 signal nets that the trim had left don't-touch (on which 89 of the misses sat) and repaired setup after it; on its estimates it left 1 lane input over the limit, but after routing 8 were over (worst 389.0 ps) and the top's own sign-off failed slew on 14 of the top's pins (worst 378.1 ps) and setup by 0.04 ps, so it was set aside too (`runs/top-slew-eco.rst`). Both repairs judged wires that the detailed route then led over M2 and M3 by estimates that it did not keep. The shift hold misses of release 1.0's first build (-2.7 ps) are closed by the port ECO's shift session (+6.1 ps).
