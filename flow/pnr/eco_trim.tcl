@@ -225,6 +225,11 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -verbose
 detailed_route -output_drc $reports/7_trim_${mode}_drc.rpt -verbose 1
+# The nets are held only for their own route. Left held, they kept later
+# hold repairs off a shift link in the estimate queue (-11.3 ps at FF).
+foreach net [dict values $changed] {
+  $net setDoNotTouch 0
+}
 # global_connect skips don't-touch instances, which left the supply pins of
 # the ECO's scan clock cells open.
 foreach inst [$block getInsts] {
