@@ -97,7 +97,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 ### Open items
 
 * The top of the current sources has not been signed off: its fourth pass had not reached the GDS when this was written (`runs/fourth-pass.rst` gives the stage it reached), so its sign-off, the flat timing across the hierarchy, the level shares, the top's shift simulation and both levels' hand-off views are still to run on it. `doc/integration.rst` gives release 1.0's figures, on the earlier register port.
-  On the way, the trim's shift session put three hold buffers on `est_ready` and took the functional setup of the top from +16.0 to -30.2 ps at SS (estimate queue count, and -7.4 ps on the tap return into lane 0); no later stage of the top repairs setup, so the next run of the top needs a functional setup repair after the trim. The trim also leaves the 887 signal nets that it routes again marked don't-touch, so that no later hold repair mends the one shift hold miss left (-11.3 ps at FF on a scan link in the estimate queue); the trim must free them.
+  On the way, the trim's shift session put three hold buffers on `est_ready` and took the functional setup of the top from +16.0 to -30.2 ps at SS (estimate queue count, and -7.4 ps on the tap return into lane 0); no later stage of the top repairs setup, so the next run of the top needs a functional setup repair after the trim. In that run the trim also left the 887 signal nets that it had routed again marked don't-touch, so that no later hold repair mended the one shift hold miss left (-11.3 ps at FF on a scan link in the estimate queue). From commit 0ddd3de on the trim frees them after its route; no run has used that yet.
 * The testbench's wait for `cfg_ack` to fall is written twice, in the common access task and in the host timing case (`duplicates` lists the pair); folding them waits for the next change of the bench, since the bench's checks take about an hour here.
 * Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
 * The lane latency table of the specification counts converter edges without the crossing delays. A cycle model of the RTL with those delays (written for the check, not kept in the repository) moved the worst case from 46.1 to about 47 ns and the shortest from 30.3 to about 29.8 ns, both within the 64 ns limit; `make check-latency` simulates the RTL without delays. The same model puts the sampling edge of the table's third row up to 12 core periods, not 11, after phase 0 at DAC phase + 4; the table's total agrees with the model.
