@@ -109,5 +109,5 @@ In shift mode at FF, on the trim's database and SPEF, only one endpoint misses: 
 Its net is one of 887 signal nets that the trim marks don't-touch once it has routed them again and never frees, so no later hold repair may buffer it.
 This is the same cause that the slew ECO of the third pass met (1,106 such nets there). The trim now frees its nets after routing them (commit 0ddd3de), which no run has used yet.
 
-The port ECO's functional session, the grid ECO and the final stage of the top were still running or to run when this record was written, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
+When this record was written the port ECO's shift session was in its detailed route, and its functional session, the grid ECO and the final stage of the top had not run, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
 The shift simulation of the routed lane passes (12 chains, 484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``), and so do the lane's floorplan check and the flow check of CI (``make ci-flow check-floorplan check-floorplan-bad``).
