@@ -106,8 +106,23 @@ The trim's functional session (37 minutes) left setup at -30.2 ps and shift hold
    shift, after the hold repair: setup SS 3089.8 ps, hold SS 16.2 ps, TT -0.3 ps, FF -11.3 ps
 
 In shift mode at FF, on the trim's database and SPEF, only one endpoint misses: the scan link from ``u_estimate_queue.g_capture[1].value[34]`` into ``u_estimate_queue.entry[60]``'s scan input (-11.3 ps, the flop's output straight to the next one's input).
-Its net is one of 887 signal nets that the trim marks don't-touch once it has routed them again and never frees, so no later hold repair may buffer it.
+Its net is one of 887 signal nets that this run's trim marked don't-touch once it had routed them again and never freed, so no later hold repair could buffer it.
 This is the same cause that the slew ECO of the third pass met (1,106 such nets there). The trim now frees its nets after routing them (commit 0ddd3de), which no run has used yet.
 
-When this record was written the port ECO's shift session was in its detailed route, and its functional session, the grid ECO and the final stage of the top had not run, and so were the top's sign-off, the flat timing across the hierarchy and the hand-off views.
+When this record was written the port ECO's shift session was in its detailed route, and its functional session, the grid ECO and the final stage of the top had not run, nor had the top's sign-off, the flat timing across the hierarchy and the hand-off views.
 The shift simulation of the routed lane passes (12 chains, 484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``), and so do the lane's floorplan check and the flow check of CI (``make ci-flow check-floorplan check-floorplan-bad``).
+
+Against the third pass
+----------------------
+
+The top's functional setup at SS, on the flow's own figures at each stage:
+
+==================================== =========== ===========
+stage                                third pass  fourth pass
+==================================== =========== ===========
+ECO, extracted                       -9.1 ps     -36.4 ps
+swap                                 +6.4 ps     +16.0 ps
+after the trim's shift session       +1.4 ps     -30.2 ps
+==================================== =========== ===========
+
+The lane's figures did not move (setup +16.8 ps, hold +5.5 ps at sign-off in both passes).
