@@ -1,6 +1,7 @@
 source flow/pnr/setup.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
+source flow/pnr/guard_hold.tcl
 if {[file exists flow/settings/${level}_port.tcl]} {
   source flow/settings/${level}_port.tcl
 }
@@ -160,10 +161,18 @@ if {$mode eq "func"} {
   slack_line "after the slew repair"
 }
 
-# hold, in all three corners
+# hold, in all three corners; in shift mode, off the nets that the
+# functional mode needs (flow/pnr/func_guard.tcl)
+if {$mode eq "shift"} {
+  set guarded [guard_on $reports/7_port_guard.txt]
+  puts $summary "nets held for the functional mode: [llength $guarded]"
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_trim_hold_margin -max_buffer_percent $hold_buffer_limit
 set_dont_use $hold_cells
+if {$mode eq "shift"} {
+  guard_off $guarded
+}
 slack_line "after the hold repair"
 
 # Only new and resized cells move: every other instance is held where it

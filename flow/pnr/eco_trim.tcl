@@ -1,6 +1,7 @@
 source flow/pnr/setup.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
+source flow/pnr/guard_hold.tcl
 
 # Shift-mode trim of the top's clock balance, and hold repair in both modes,
 # on the routed database. Shift mode runs first, in a session of its own.
@@ -184,11 +185,45 @@ if {$mode eq "shift"} {
   }
 }
 
-# hold cells on the paths that still miss
+# hold cells on the paths that still miss; in shift mode, off the nets that
+# the functional mode needs (flow/pnr/func_guard.tcl)
+if {$mode eq "shift"} {
+  set guarded [guard_on $reports/7_trim_guard.txt]
+  puts $summary "nets held for the functional mode: [llength $guarded]"
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_trim_hold_margin -max_buffer_percent $hold_buffer_limit
 set_dont_use $hold_cells
+if {$mode eq "shift"} {
+  guard_off $guarded
+}
 hold_line "after the hold repair"
+
+# Functional setup that the shift session's hold repair still took is won
+# back by faster threshold flavours along the failing paths, which keep
+# every cell's place and pins. The shift session's hold cells keep theirs.
+if {$mode eq "func"} {
+  set faster 0
+  for {set round 0} {$round < $eco_trim_setup_rounds && [worst_slack -scene SS -max] < $eco_trim_setup_margin} {incr round} {
+    set seen {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $eco_trim_setup_margin] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell] != 1 || [dict exists $seen [get_full_name $cell]]} continue
+        dict set seen [get_full_name $cell] 1
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[string match hold* [$inst getName]] || $master in $hold_cells
+            || ![regexp {^(.*_ASAP7_75t)_(R|L)$} $master -> base flavour]} continue
+        set target [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        incr faster
+      }
+    }
+    hold_line "setup round [expr {$round + 1}], $faster cells made faster"
+  }
+}
 
 # Only new and resized cells move: every other instance is held where it
 # stands. The nets of the cells that move are routed again.
