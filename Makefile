@@ -187,7 +187,7 @@ $(BUILD)/%/.stamp/eco: $(BUILD)/%/7_route.odb flow/pnr/eco.tcl flow/pnr/scan_clo
 $(BUILD)/%/.stamp/swap: $(BUILD)/%/7_eco.odb flow/pnr/eco_swap.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_eco.tcl flow/constraints/%_func.sdc flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(BUILD)/%/.stamp/trim: $(BUILD)/%/7_swap.odb flow/pnr/eco_trim.tcl flow/pnr/func_guard.tcl flow/pnr/guard_hold.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
+$(BUILD)/%/.stamp/trim: $(BUILD)/%/7_swap.odb flow/pnr/eco_trim.tcl flow/pnr/func_guard.tcl flow/pnr/guard_hold.tcl flow/settings/bbfb_trim.tcl flow/pnr/setup.tcl flow/settings/%.tcl flow/settings/%_route.tcl flow/settings/%_eco.tcl flow/constraints/%_shift.sdc flow/constraints/common.sdc FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/%/.stamp/grid: $(BUILD)/%/7_trim.odb flow/pnr/grid_eco.py FORCE
@@ -228,7 +228,7 @@ $(BUILD)/%/7_trim.odb: $(BUILD)/%/.stamp/trim
 # The top's side of the lane boundary is mended on the routed top after the
 # trim: slew at the lane inputs and hold out of the lanes (flow/pnr/eco_port.tcl),
 # shift first. The lane takes no such stage.
-$(TOP)/.stamp/port: $(TOP)/7_trim.odb flow/pnr/eco_port.tcl flow/pnr/func_guard.tcl flow/pnr/guard_hold.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/settings/bbfb_route.tcl \
+$(TOP)/.stamp/port: $(TOP)/7_trim.odb flow/pnr/eco_port.tcl flow/pnr/func_guard.tcl flow/pnr/guard_hold.tcl flow/settings/bbfb_trim.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/settings/bbfb_route.tcl \
     flow/settings/bbfb_eco.tcl flow/settings/bbfb_port.tcl flow/constraints/bbfb_func.sdc flow/constraints/bbfb_shift.sdc \
     flow/constraints/common.sdc $(LANE)/bbfb_lane_ss.lib $(LANE)/bbfb_lane_tt.lib $(LANE)/bbfb_lane_ff.lib FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

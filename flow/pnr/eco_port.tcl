@@ -1,6 +1,9 @@
 source flow/pnr/setup.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
+if {[file exists flow/settings/${level}_trim.tcl]} {
+  source flow/settings/${level}_trim.tcl
+}
 source flow/pnr/guard_hold.tcl
 if {[file exists flow/settings/${level}_port.tcl]} {
   source flow/settings/${level}_port.tcl

@@ -1,6 +1,9 @@
 source flow/pnr/setup.tcl
 source flow/settings/${level}_route.tcl
 source flow/settings/${level}_eco.tcl
+if {[file exists flow/settings/${level}_trim.tcl]} {
+  source flow/settings/${level}_trim.tcl
+}
 
 # The nets that a shift-mode hold repair on the routed database may not
 # buffer, because the functional mode needs their speed.
