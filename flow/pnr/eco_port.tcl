@@ -167,8 +167,8 @@ if {$mode eq "func"} {
 # hold, in all three corners; in shift mode, off the nets that the
 # functional mode needs (flow/pnr/func_guard.tcl)
 if {$mode eq "shift"} {
-  set guarded [guard_on $reports/7_port_guard.txt]
-  puts $summary "nets held for the functional mode: [llength $guarded]"
+  lassign [guard_on $reports/7_port_guard.txt] guarded split
+  puts $summary "nets held for the functional mode: [llength $guarded]; listed nets no longer in the database: [llength $split] ([lrange $split 0 39])"
 }
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_trim_hold_margin -max_buffer_percent $hold_buffer_limit
