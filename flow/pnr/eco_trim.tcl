@@ -218,9 +218,9 @@ if {$mode eq "func"} {
         set master [[$inst getMaster] getName]
         if {[string match hold* [$inst getName]] || $master in $hold_cells
             || ![regexp {^(.*_ASAP7_75t)_(R|L)$} $master -> base flavour]} continue
-        set target [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
-        if {$target eq "NULL"} continue
-        $inst swapMaster $target
+        set faster_master [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
+        if {$faster_master eq "NULL"} continue
+        $inst swapMaster $faster_master
         incr faster
       }
     }
