@@ -250,7 +250,17 @@ $(TOP)/7_slew.odb: $(TOP)/.stamp/slew
 	$(call run,bbfb,7_slew,NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_slew.tcl)
 	@touch $@
 
-$(TOP)/.stamp/grid: $(TOP)/7_slew.odb
+# Transition misses left on the routed top are mended by splitting the loads
+# of the buffer that drives them (flow/pnr/eco_split.tcl).
+$(TOP)/.stamp/split: $(TOP)/7_slew.odb flow/pnr/eco_split.tcl flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/settings/bbfb_route.tcl \
+    flow/constraints/bbfb_func.sdc flow/constraints/common.sdc $(LANE)/bbfb_lane_ss.lib $(LANE)/bbfb_lane_tt.lib $(LANE)/bbfb_lane_ff.lib FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_split.odb: $(TOP)/.stamp/split
+	$(call run,bbfb,7_split,NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_split.tcl)
+	@touch $@
+
+$(TOP)/.stamp/grid: $(TOP)/7_split.odb
 
 # The top's grid over the lanes is thickened on the routed database; a lane copies its database.
 $(BUILD)/%/7_grid.odb: $(BUILD)/%/.stamp/grid
