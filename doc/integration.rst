@@ -6,13 +6,11 @@ It holds four copies of the hardened lane ``bbfb_lane`` (``u_lane_0`` to ``u_lan
 The function is given in the Chadron-BBFB specification, and the ports and registers in the Chadron-BBFB interface.
 The limits that the figures below are held to are the specification's (section Budgets).
 
-Every figure on this page comes from the runs below, most of them through the figures that ``scripts/release_figures.py`` collects into ``runs/release-figures.csv``.
-Both levels were built by the flow of commit e4b8870; the routed top then took the port ECO's shift session (hold out of the lanes, commit 60ad93d) and the grid ECO over the lanes (commit 350223f). Both sign-off runs, the flat timing, the level shares and the read-back were made at commit 60ad93d, except the top's power and IR run of the top alone, which was made on the third-pass top before both ECO stages with the power limits of commit 9bd78c6.
-The release run, ``make signoff`` in a fresh clone of commit 2410615 on the same databases, signed off both levels again with the release bars (``--release``) on GDS streamed anew without dates (lane ``4d3389ad``, top ``5d700246``), and ran every project check again: every figure on this page came out the same.
-The hand-off views are that run's.
-
-These figures and views are release 1.0's, whose register port took its command from the pins on ``core_clk`` and whose transmit crossings were bounded to one core period.
-The sources have since changed both (the port samples its inputs on the rising edge of ``cfg_clk``, and the transmit crossings are bounded to 600 ps each way), and the block built from them has not yet been signed off at the top, so no view of it is handed off yet.
+Every figure on this page comes from the runs below, on the block of the current sources: the register port samples its inputs on the rising edge of ``cfg_clk``, and the transmit crossings are bounded to 600 ps each way.
+The lane was built by the flow of commit a846118 and signed off at that commit.
+The top was built on the lane's views by the flow of commit b15416d to its threshold swap and by the flow of commit df22e44 from its trim on (trim, port ECO, split ECO, grid ECO), and was signed off at commit df22e44 after the lane; the flat timing, level shares, hand-off views and read-back were run on the two sign-off databases at the same commit.
+The power and IR run of the top alone was not made again, and its row names release 1.0's top, whose register port took its command from the pins.
+The GDS hashes are lane ``df169d07`` and top ``74a05144``.
 
 ===================== ===================================================================================
 run                   what it is
@@ -38,7 +36,7 @@ level         verdict                                                run
 ============= ====================================================== ==============
 
 The block is not signed off.
-The flat timing across the hierarchy misses setup on two endpoints by up to 2.3 ps and fails its transition check on 572 pins at SS (see Timing), and the Liberty views of the top read its ports better than flat timing does (see Hand-off views).
+The flat timing across the hierarchy meets setup and hold but fails its transition check on 34 of the top's pins at SS (see Timing), the top's hold-repair cells are over their 10% share, and the Liberty views of the top read its ports better than flat timing does (see Hand-off views).
 
 Outline and pins
 ----------------
@@ -65,28 +63,27 @@ These are estimates, because every level's worst slack is taken over paths throu
 ======== ====== ========== ========== ========== ========== ========== ==========
 mode     corner lane setup lane hold  top setup  top hold   flat setup flat hold
 ======== ====== ========== ========== ========== ========== ========== ==========
-func     SS     +16.8      +29.0      +1.6       +17.9      -2.3       +17.9
-func     TT     +119.5     +16.4      +175.4     +12.0      +142.2     +12.0
-func     FF     +147.9     +5.5       +263.9     +5.1       +203.4     +2.0
-shift    SS     +2185.4    +29.0      +3099.1    +17.9      +2155.0    +6.1
-shift    TT     +2233.6    +16.4      +3378.2    +12.0      +2197.1    +12.0
-shift    FF     +2260.4    +5.5       +3531.3    +5.1       +2224.2    +5.1
+func     SS     +16.8      +29.0      +28.0      +25.6      +2.3       +25.6
+func     TT     +119.5     +16.4      +208.0     +13.2      +177.1     +13.2
+func     FF     +147.9     +5.5       +285.9     +4.7       +270.9     +4.7
+shift    SS     +2185.4    +29.0      +3124.1    +25.6      +2161.5    +25.6
+shift    TT     +2233.6    +16.4      +3386.1    +13.2      +2204.1    +13.2
+shift    FF     +2260.4    +5.5       +3532.5    +4.7       +2231.2    +4.7
 ======== ====== ========== ========== ========== ========== ========== ==========
 
-The flat run counts the block's port budgets from the same registers as the top's sign-off, and misses setup on 2 endpoints in ``func`` at SS, on the tap return into ``u_lane_3/tap_data[189]`` and ``u_lane_0/tap_data[369]``, which the top drives with 334 and 702 ps transitions, more than the lane's views allow for.
-Its transition check fails in every session: at SS 572 pins are over the kit's 320 ps limit (worst 727.8 ps), nearly all of them the lanes' input cells behind the top's wires, and lane 3's ``core_clk`` pin reaches its clock mux at 381.3 ps (347 pins at TT, 287 at FF).
-Two repairs of those transitions on the routed top were tried and set aside (``runs/top-port-eco.rst``, ``runs/top-slew-eco.rst``): the second, with strong repeaters, still left 8 lane inputs over the limit after routing and failed the top's own sign-off on 14 of its pins.
-The shift hold misses of the first build of this release (-2.7 ps at SS on two ``rec_data`` paths into the estimate queue) were closed by the port ECO's shift session.
+The flat run counts the block's port budgets from the same registers as the top's sign-off, and its constraints hold the 600 ps transmit bounds of each lane.
+Its transition check fails in every session: at SS 34 of the top's own pins are over the kit's 320 ps limit (worst 554.7 ps), 21 at TT and 17 at FF; 14 of them are port buffers of ``scan_out`` fed by the lanes' ``scan_out`` pins, the others repeaters, a gate and five capture registers of the estimate queue.
+No lane input pin is over the limit. The top's own sign-off, which reads the lanes by their views, meets the limit on the same pins.
 
 ============================= =================== ============ ==============
 level                         hold-repair cells   SLVT cells   run
 ============================= =================== ============ ==============
 ``bbfb_lane``                 5.06% (3,241)       6.08%        level shares
-``bbfb``                      9.27% (2,841)       10.31%       level shares
-block (top and four lanes)    5.50% (15,805)      6.49%        level shares
+``bbfb``                      10.75% (3,669)      9.31%        level shares
+block (top and four lanes)    5.72% (16,633)      6.42%        level shares
 ============================= =================== ============ ==============
 
-The hold-repair share is of standard-cell area, and the SLVT share is of cells.
+The hold-repair share is of standard-cell area, and the SLVT share is of cells. The top's share is over the specification's 10%.
 
 Clocks
 ------
@@ -98,15 +95,15 @@ Arrivals count from the block's clock ports.
 figure                                                    u_lane_0   u_lane_1   u_lane_2   u_lane_3
 ========================================================= ========== ========== ========== ==========
 ``core_clk`` skew within the lane                         34.6       34.6       34.6       34.6
-``core_clk`` insertion from the lane pin                  277.4      267.2      265.9      285.6
-top's ``core_clk`` wire from its last buffer to the pin   59.3       10.1       4.0        107.2
+``core_clk`` insertion from the lane pin                  280.4      265.7      266.2      277.3
+top's ``core_clk`` wire from its last buffer to the pin   75.6       3.3        6.0        59.1
 ``adc_clk_n`` skew                                        6.0        6.0        6.0        6.0
 ``adc_clk_n`` insertion from the block port               109.3      108.8      108.9      111.1
 ``dac_clk_n`` skew                                        2.2        2.2        2.2        2.2
 ``dac_clk_n`` insertion from the block port               91.7       92.2       91.7       93.3
 ========================================================= ========== ========== ========== ==========
 
-Over all 17,009 ``core_clk`` registers of the block, the skew is 87.7 ps and the insertion from the block port is 434.7 to 522.5 ps.
+Over all 17,009 ``core_clk`` registers of the block, the skew is 71.4 ps and the insertion from the block port is 430.9 to 502.3 ps.
 A lane pin has no timing node in the flat netlist, so its arrival is placed between the top's buffer and the lane's first clock cell in proportion to the Elmore delays of the two parasitic networks joined at the pin.
 
 The port budgets of the estimate stream (0.4 ns out, 0.35 ns in) count from the mean ``core_clk`` arrival at the top's own registers, not from the ``core_clk`` port.
@@ -115,9 +112,9 @@ The chip's ``core_clk`` tree must therefore reach the capture block's registers 
 ====== ========================== ===================================== ==============
 corner mean ``core_clk`` arrival   largest offset of a port register     run
 ====== ========================== ===================================== ==============
-SS     455.8 ps                   28.8 ps                               top sign-off
-TT     349.3 ps                   24.4 ps                               top sign-off
-FF     294.0 ps                   21.6 ps                               top sign-off
+SS     445.6 ps                   17.7 ps                               top sign-off
+TT     340.2 ps                   13.0 ps                               top sign-off
+FF     285.2 ps                   10.9 ps                               top sign-off
 ====== ========================== ===================================== ==============
 
 The port registers are those behind ``est_data``, ``est_valid`` and ``est_ready``.
@@ -126,7 +123,7 @@ These arrivals are midway between the early and the late arrival at each registe
 Lane latency
 ------------
 
-From the ADC edge that writes a sample to the DAC edge that loads its kick, the lane latency is 31.1 to 45.3 ns over a sweep of 162 converter phase points (lane latency run).
+From the ADC edge that writes a sample to the DAC edge that loads its kick, the lane latency is 31.0 to 45.4 ns over a sweep of 162 converter phase points (lane latency run).
 At every point the latency is unchanged after a lone reset of each converter domain.
 The figure holds once software has set ``POP_CYCLE`` and ``TX_CYCLE`` by the placement rule of the specification (section Receive and sequencing), which must be done again after every core reset.
 
@@ -139,9 +136,9 @@ The top's sign-off counts each lane with its own run's power.
 ============================= ========== ====================== ====================================
 level                         power      of which SRAM macros   run
 ============================= ========== ====================== ====================================
-``bbfb_lane``, each           39.7 mW    29.0 mW                lane sign-off
-``bbfb`` alone                27.9 mW    20.7 mW                top power and IR
-block (top and four lanes)    186.9 mW                          top sign-off
+``bbfb_lane``, each           39.6 mW    29.0 mW                lane sign-off
+``bbfb`` alone, release 1.0   27.9 mW    20.7 mW                top power and IR
+block (top and four lanes)    186.6 mW                          top sign-off
 ============================= ========== ====================== ====================================
 
 The static IR drop is judged at the typical supply of 0.70 V.
@@ -152,8 +149,8 @@ level         rail worst drop       feed                                        
 ============= ==== ================ ========================================================== ==================
 ``bbfb_lane`` VDD  0.22% (1.51 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
 ``bbfb_lane`` VSS  0.22% (1.53 mV)  the lane's 42 M6 supply straps, 4.32 um apart              lane sign-off
-``bbfb``      VDD  1.45% (10.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
-``bbfb``      VSS  1.48% (10.4 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VDD  1.44% (10.1 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
+``bbfb``      VSS  1.48% (10.3 mV)  20 M9 straps, 25 um apart, each over its full 261.1 um     top sign-off
 ============= ==== ================ ========================================================== ==================
 
 The top's figure counts each lane's current through the top's grid, with the lane's whole current on one node at its centre, and is worst at those nodes.
@@ -166,7 +163,7 @@ The chip keeps a third of the M7 tracks over the block for its RF-timing buses.
 The block's LEF blocks M7 only where the block's own M7 wires run, so chip routes may use any other M7 track over the block.
 M8 and M9 carry only the block's power mesh, whose supply pins the LEF shows.
 
-On the released top the LEF blocks 11.93% of the outline on M7, in 825 rectangles over 1,784 of the 7,926 M7 tracks, and nothing in the 14 reserved bands (12 um wide at a 36 um pitch); 6,142 tracks (77.5%) are open over the whole height.
+On release 1.0's top (not measured again on this build) the LEF blocks 11.93% of the outline on M7, in 825 rectangles over 1,784 of the 7,926 M7 tracks, and nothing in the 14 reserved bands (12 um wide at a 36 um pitch); 6,142 tracks (77.5%) are open over the whole height.
 Most of the blocked M7 is the top's own supply straps over the lanes.
 M1 to M6 are blocked over the whole outline, and VDD and VSS are pins on M8 (39 shapes each) and M9 (20 each).
 

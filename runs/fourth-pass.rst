@@ -112,17 +112,99 @@ This is the same cause that the slew ECO of the third pass met (1,106 such nets 
 When this record was written the port ECO's shift session was in its detailed route, and its functional session, the grid ECO and the final stage of the top had not run, nor had the top's sign-off, the flat timing across the hierarchy and the hand-off views.
 The shift simulation of the routed lane passes (12 chains, 484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``), and so do the lane's floorplan check and the flow check of CI (``make ci-flow check-floorplan check-floorplan-bad``).
 
+The top from the trim again
+---------------------------
+
+The top was run again from its swapped database with a guard on the shift sessions' hold repairs (flow of commits a197261 to 504a9bd, the trim's stamp holding everything before it).
+A session of its own (``flow/pnr/func_guard.tcl``) reads the functional constraints on the database that a shift session starts from, at SS alone, and lists every signal net with less than 60 ps of setup slack (``flow/settings/bbfb_trim.tcl``); the shift sessions of the trim and of the port ECO hold those nets don't-touch while they repair hold.
+The trim's functional session then makes the cells of any path still under 5 ps one threshold flavour faster, for at most three rounds, the shift session's hold cells aside.
+
+.. code-block:: text
+
+   func_guard.tcl on 7_swap and 7_eco.spef: functional setup at SS, worst 16.0 ps
+   18203 driven signal nets, 246 under 60.0 ps
+   shift, after the hold repair: setup SS 3139.6 ps, hold SS 25.4 ps, TT 12.8 ps, FF 5.0 ps
+   shift, after, extracted: setup SS 3122.8 ps, hold SS 16.1 ps, TT -0.4 ps, FF -11.4 ps
+   func, before: setup SS -7.2 ps, hold SS 16.1 ps, TT -0.4 ps, FF -11.4 ps
+   func, after the hold repair: setup SS -7.2 ps, hold SS 25.5 ps, TT 12.8 ps, FF 5.1 ps
+   func, setup round 1, 12 cells made faster: setup SS 35.1 ps, hold SS 25.5 ps, TT 12.8 ps, FF 5.1 ps
+   func, after, extracted: setup SS 28.3 ps, hold SS 25.5 ps, TT 12.9 ps, FF 5.1 ps
+
+The guard kept the shift session's delay off ``est_ready``: functional setup after that session is -7.2 ps at SS where the first run had -30.2 ps, and the -7.2 ps is the tap return into ``u_lane_0/tap_data[363]``, on nets that the guard had listed but did not hold.
+The shift session held 217 of the 246 listed nets; the other 29 (27 ``tap_data`` nets and two of the estimate queue's ``entry_load``) were not found, because the database writes their names with escaped brackets (``tap_data\[363\]``) and the list reader took each line as a Tcl list, which drops the backslashes.
+That fault of ``flow/pnr/guard_hold.tcl`` is mended in commit 77e0aa9, which no run has used yet; the flavour round made up for it here (one round, 12 cells, to +35.1 ps before routing and +28.3 ps extracted).
+The trim's shift session took 2,321 s and its functional session 1,612 s.
+
+The flavour rounds of commit a197261 kept the faster master in the variable that names the stage's output, so the functional session wrote its database and SPEF as ``_30a6905ea8550000_p_odb__dbMaster.odb`` and ``.spef`` and make's touch left the first run's ``7_trim.odb`` in place.
+The port ECO started on that old database and was stopped; the two files were moved to the stage's names and the trim's stamp was written again for commit 504a9bd, which renames the variable and changes nothing else, so that the trim did not run a third time.
+
+The port ECO's shift session (1,862 s) started from +1.1 ps of shift hold at FF in its session of three corners, with 169 of the 191 nets of its own guard list held (22 ``tap_data`` nets not found, the same fault), and added 16 hold buffers:
+
+.. code-block:: text
+
+   func_guard.tcl on 7_trim and 7_trim.spef: functional setup at SS, worst 28.3 ps
+   shift, before: setup SS 3089.5 ps, hold SS 25.5 ps, TT 12.9 ps, FF 1.1 ps
+   shift, after the hold repair: setup SS 3089.5 ps, hold SS 25.5 ps, TT 12.9 ps, FF 5.1 ps
+   shift, after, extracted: setup SS 3089.4 ps, hold SS 25.5 ps, TT 13.0 ps, FF 5.0 ps
+
+The -11.4 ps at FF left by the trim's shift session was mended by the trim's functional session, whose hold repair brought FF to +5.1 ps in that mode and left the port ECO's shift session +1.1 ps; the first run's functional session had left the same -11.4 ps in place, on a net that its trim kept don't-touch (freed since commit 0ddd3de). Which endpoint the repair mended was not read.
+The port ECO's functional session and the slew ECO copy their databases (both set aside, as before), and the grid ECO and the final stage followed.
+
+Sign-off of that top (``signoff run signoff/bbfb.toml -j 14 --record`` at commit 504a9bd) gave SIGNOFF FAIL with 28 checks passed and only ``electrical`` failed:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1557 s
+           fail slew/func/FF: 11 pins over; worst _11880_/A2 0.331 ns (at most 0.32), _11882_/A2 0.331 ns (at most 0.32)
+           fail slew/shift/FF: 11 pins over; worst _11880_/A2 0.331 ns (at most 0.32), _11882_/A2 0.331 ns (at most 0.32)
+   figures: ... cell_area_um2=2486.6 ... power_mw=186.58 ... setup_slack_ns=0.028145 hold_slack_ns=0.004989 ...
+
+All 11 pins are A2 inputs of AO32 cells in the estimate queue's write data, loads of one BUFx24 (``wire12540``) with 52 loads over some 45 um of wire; at SS, whose limit is wider, they pass.
+The trim's slew repair had reported the same 11 after it ran (``slew and load violations after repair: 11``) and had not split the net.
+A new stage between the slew ECO and the grid ECO (``flow/pnr/eco_split.tcl``, commit df22e44) gives the far half of the loads of each net with a pin over its limit a copy of the driving buffer, driven from the buffer's own input and placed at their centre, routes only the nets whose pins changed, and fails if a pin is still over its limit after its extraction:
+
+.. code-block:: text
+
+   before: pins over the transition limit 11, setup SS 28.1 ps, hold SS 25.5 ps, TT 13.0 ps, FF 5.0 ps
+   split: net12540 (52 loads of BUFx24_ASAP7_75t_R wire12540), 26 to net12540_split_buf
+   cells added: 1, nets routed again: 3, router violations: 0
+   after, extracted: pins over the transition limit 0, setup SS 28.0 ps, hold SS 25.6 ps, TT 13.2 ps, FF 4.7 ps
+
+Sign-off of the split top (``signoff run signoff/bbfb.toml -j 14 --record`` at commit df22e44, 44 minutes alone) passes, after the lane's run of commit a846118 on the same lane GDS:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   figures: ... cell_area_um2=2487 wire_length_um=4.0817e+05 power_mw=186.58 period_ns=0.88889 setup_slack_ns=0.028015 hold_slack_ns=0.004711 ...
+   SIGNOFF PASS bbfb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is +28.0 ps in ``func``; hold is +4.7 / +13.2 / +25.6 ps at FF / TT / SS in both modes; the static IR drop is 1.48%. The top's GDS hash is ``74a05144``.
+The shift simulation runs through all 56 chains of the top on its routed database (484 shift cycles at 5.0 ns, ``SCAN SHIFT PASS``).
+
+Flat timing across the hierarchy (``make check-flat-timing`` on both sign-off databases) meets setup and hold in every mode and corner, with the 600 ps transmit bounds in its constraints: setup +2.3 ps at SS in ``func`` (the third pass: -2.3 ps), hold +4.7 ps at FF.
+Its transition check still fails in all six sessions, on 34 pins at SS (worst 554.7 ps against 320 ps), 21 at TT and 17 at FF, where the third pass had 572, 347 and 287.
+No lane input pin is among them: the 34 are the top's own cells, 14 of them port buffers of ``scan_out`` (``output307`` to ``output346``; ``output332``, the worst, takes ``u_lane_2``'s ``scan_out`` pin straight into ``scan_out[41]``), 14 repeaters, a logic gate and five capture registers of the estimate queue.
+The top's own sign-off, which reads each lane's output by its view, meets the same limit.
+The ``core_clk`` skew across top and lanes is 71.4 ps (limit 100) and the insertion from the port 502.3 ps (limit 595).
+
+The level shares fail at the top: its hold-repair cells are 10.75% of its standard-cell area (3,669 cells, 267.5 um2) against 10%, where the third pass had 9.27%; the lane has 5.06% and the block 5.72%.
+The trim's and the port ECO's shift sessions add the top's share beyond the tree's 4.73%.
+
 Against the third pass
 ----------------------
 
 The top's functional setup at SS, on the flow's own figures at each stage:
 
-==================================== =========== ===========
-stage                                third pass  fourth pass
-==================================== =========== ===========
-ECO, extracted                       -9.1 ps     -36.4 ps
-swap                                 +6.4 ps     +16.0 ps
-after the trim's shift session       +1.4 ps     -30.2 ps
-==================================== =========== ===========
+==================================== =========== =========== ===========
+stage                                third pass  fourth pass fourth pass,
+                                                             guarded
+==================================== =========== =========== ===========
+ECO, extracted                       -9.1 ps     -36.4 ps    -36.4 ps
+swap                                 +6.4 ps     +16.0 ps    +16.0 ps
+after the trim's shift session       +1.4 ps     -30.2 ps    -7.2 ps
+after the trim, extracted                        -30.2 ps    +28.3 ps
+sign-off                             +1.6 ps                 +28.0 ps
+==================================== =========== =========== ===========
 
 The lane's figures did not move (setup +16.8 ps, hold +5.5 ps at sign-off in both passes).

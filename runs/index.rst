@@ -58,6 +58,10 @@ fourth pass,     bbfb       7_eco       -36.4    -129.5   +2.4      0         0 
 ECO, extracted                                   (FF)
 fourth pass,     bbfb       7_swap      +16.0    0        +3.5                                        fourth pass
 swap                                             (FF)
+fourth pass,     bbfb       7_trim      +28.3    0        +5.1                                        fourth pass
+guarded trim                                     (FF)
+fourth pass,     bbfb       8_final     +28.0    0        +4.7      0         0     2487.0            fourth pass
+split, sign-off
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
 The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, the top port ECO, the release run from a fresh clone, the top slew ECO and the fourth pass, beside this page.
@@ -67,4 +71,4 @@ The top's tree row is the placement estimate after its repair, at commit 3f61c8e
 The routed top rows are sign-off's figures (its setup and functional hold equal the flow's after the swap).
 The release run from a fresh clone (commit 2410615) signed off both levels again under the release bars on the same databases, whose GDS had been streamed anew without dates.
 The slew ECO row is the top's sign-off on the session's database (setup at SS, stopped after its timing and electrical checks had failed on 14 slew misses); its hold figure is the session's extracted figure at FF.
-The fourth pass's top rows are the flow's own summaries (the tree's after its repair with placement parasitics, the ECO's and swap's extracted), not sign-off's.
+The fourth pass's top rows are the flow's own summaries (the tree's after its repair with placement parasitics, the ECO's, swap's and guarded trim's extracted), apart from its sign-off row, which is the top's sign-off after the split ECO at commit df22e44.
