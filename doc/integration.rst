@@ -208,15 +208,15 @@ Every port is present in both, but the views read the ports better than flat tim
 ====== ====== ==================== ==================== ====================
 mode   corner worst setup (ps)     worst hold (ps)      ports over 10 ps
 ====== ====== ==================== ==================== ====================
-func   SS     425.0 (core_rst_n)   33.5 (est_ready)     276 of 538
-func   TT     336.6 (core_rst_n)   22.8 (est_ready)     200 of 538
-func   FF     289.0 (core_rst_n)   17.3 (est_ready)     186 of 538
-shift  SS     98.2 (scan_in[37])   58.9 (scan_in[6])    622 of 802
-shift  TT     70.6 (scan_in[34])   43.4 (scan_in[6])    587 of 802
-shift  FF     56.0 (scan_in[52])   34.1 (scan_in[6])    468 of 802
+func   SS     420.6 (core_rst_n)   33.8 (est_ready)     265 of 588
+func   TT     339.3 (core_rst_n)   22.7 (est_ready)     177 of 588
+func   FF     295.3 (core_rst_n)   16.8 (est_ready)     149 of 588
+shift  SS     90.8 (scan_in[37])   53.4 (scan_in[6])    609 of 802
+shift  TT     67.5 (scan_in[10])   39.3 (scan_in[6])    585 of 802
+shift  FF     53.3 (scan_in[37])   31.4 (scan_in[6])    502 of 802
 ====== ====== ==================== ==================== ====================
 
-The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the scan inputs, clocked in shift, setup differs by up to 98.2 ps at SS.
+The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the scan inputs, clocked in shift, setup differs by up to 90.8 ps at SS.
 The views are written by OpenSTA's ``write_timing_model``, which sets the derates aside, so their setup and hold arcs leave out the block's own 5% OCV, and each clock-to-output arc is the latest arrival alone.
 
 Estimates

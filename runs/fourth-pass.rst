@@ -189,7 +189,17 @@ The top's own sign-off, which reads each lane's output by its view, meets the sa
 The ``core_clk`` skew across top and lanes is 71.4 ps (limit 100) and the insertion from the port 502.3 ps (limit 595).
 
 The level shares fail at the top: its hold-repair cells are 10.75% of its standard-cell area (3,669 cells, 267.5 um2) against 10%, where the third pass had 9.27%; the lane has 5.06% and the block 5.72%.
-The trim's and the port ECO's shift sessions add the top's share beyond the tree's 4.73%.
+The tree's repair had left 4.73%; the rest comes from the later hold repairs on the routed top (the ECO's, the trim's and the port ECO's).
+
+``make handoff`` built the views of both levels from the two sign-off databases, and their read-back (``make check-handoff``) fails in all six sessions as in release 1.0, the views reading the ports better than flat timing:
+
+.. code-block:: text
+
+   func SS: 588 port slacks compared, worst difference setup 420.6 ps (core_rst_n), hold 33.8 ps (est_ready), 265 over 10 ps, 0 missing: FAIL
+   shift SS: 802 port slacks compared, worst difference setup 90.8 ps (scan_in[37]), hold 53.4 ps (scan_in[6]), 609 over 10 ps, 0 missing: FAIL
+   READBACK FAIL: 6 of 6 sessions
+
+The sign-off, the shift simulation, the flat timing, the level shares, the hand-off views and their read-back ran one after the other in 53 minutes at commit df22e44; the bad cases of the project's checks were not run again, as their scripts did not change.
 
 Against the third pass
 ----------------------

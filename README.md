@@ -78,7 +78,7 @@ Figures come from the fourth pass's sign-off runs (the lane's at commit a846118,
 | static IR drop | 1.0% lane, 2.0% top | lane 0.22%; top 1.44% VDD, 1.48% VSS, worst at the lanes' nodes | both sign-off runs |
 | power | | lane 39.6 mW, block 186.6 mW at TT on the workload; the top alone 27.9 mW in release 1.0 (estimate: typical-only SRAM models) | both sign-off runs, and a power run of release 1.0's top alone |
 | DRC | clean | lane and top: 0 router markers, 0 deck violations in the judged rules | both sign-off runs |
-| hand-off views | read back within 10 ps of flat timing | views better than flat by up to 98.2 ps (shift, SS) on clocked ports and 425.0 ps on ports bounded by `set_max_delay -ignore_clock_latency` (missed) | `make check-handoff` |
+| hand-off views | read back within 10 ps of flat timing | views better than flat by up to 90.8 ps (shift, SS) on clocked ports and 420.6 ps on ports bounded by `set_max_delay -ignore_clock_latency` (missed) | `make check-handoff` |
 
 The cell count is over the plan.
 The first synthesis counted 142,726 cells at TAPS 32 and 139,798 at TAPS 24, so TAPS is set to 24, the legal value nearest the planned size, and the planned size is corrected to about 32,600 cells a lane and 10,400 at the top at synthesis.
@@ -94,7 +94,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
 * The lane latency table of the specification counts converter edges without the crossing delays. A cycle model of the RTL with those delays (written for the check, not kept in the repository) moved the worst case from 46.1 to about 47 ns and the shortest from 30.3 to about 29.8 ns, both within the 64 ns limit; `make check-latency` simulates the RTL without delays. The same model puts the sampling edge of the table's third row up to 12 core periods, not 11, after phase 0 at DAC phase + 4; the table's total agrees with the model.
 * Flat timing misses (pending row `flat-timing`). Setup and hold are met in every mode and corner (setup +2.3 ps at SS, hold +4.7 ps at FF), with the 600 ps transmit bounds in the flat constraints. The transition check fails in all six sessions: 34 of the top's own pins are over the kit's 320 ps limit at SS (worst 554.7 ps), 21 at TT and 17 at FF: 14 `scan_out` port buffers fed by the lanes' `scan_out` pins (worst `output332`, behind `u_lane_2`), 14 repeaters, a gate and five capture registers of the estimate queue. The top's own sign-off, which reads the lanes by their views, meets the limit on the same pins; why the views' output transitions are sharper than the lanes' output cells on the top's wires is not yet traced. Release 1.0 missed setup by 2.3 ps and had 572 pins over at SS, nearly all of them lane inputs, which the limit in the lane's views has removed; two repairs on the routed top had been set aside then (`runs/top-port-eco.rst`, `runs/top-slew-eco.rst`).
-* The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 98.2 ps apart in shift at SS, 58.9 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 425.0 ps apart).
+* The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 90.8 ps apart in shift at SS, 53.4 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 420.6 ps apart).
 * Still to do for the read-back: views whose check arcs carry the level's OCV, with early clock-to-output arcs for hold, and a clock buffer beside each lane's `core_clk` pin before the top's tree is built (the top's wire ahead of the pins is 75.6 and 59.1 ps at SS for lanes 0 and 3). The port ECO's shift session derates the lanes' arcs early by 0.92 to stand in for the views' missing OCV, a factor read from one flat path.
 * `make handoff` built every view of both levels from the fourth pass's sign-off databases in the build cache at commit df22e44; it was not run from a clean checkout. A build from an empty folder takes about seven hours to the top's GDS and was not run in one piece; the lane's part of it was (65 minutes).
 * The top's static IR drop (1.44% VDD, 1.48% VSS) holds each of the 20 M9 straps at the supply over its whole length rather than feeding it from bumps, and puts each lane's whole current on one node at its centre.
