@@ -13,11 +13,7 @@ proc guard_on {file} {
   set missing {}
   while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    # The name as the database writes it: a Tcl list reading would drop the
-    # backslashes of an escaped bus name such as tap_data\[363\].
-    if {![regexp {^(\S+)\s} $line -> name]} {
-      error "guard: unreadable line in $file: $line"
-    }
+    set name [lindex $line 0]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       lappend missing $name
