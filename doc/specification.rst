@@ -446,17 +446,18 @@ The table assumes that each placement register holds the earliest phase that the
    * - pop at phase ``POP_CYCLE`` of slot time n to phase 0 of slot time n+2
      - 18 - ``POP_CYCLE`` cycles
      - 16.0 ns
-   * - phase 0 of slot time n+2 to the ``dac_clk`` edge that first samples the write, which comes at least 2T - dt - dw after the write pointer reaches the synchronizer (see Receive and sequencing)
-     - under 11 cycles
-     - 9.8 ns
+   * - phase 0 of slot time n+2 to the ``dac_clk`` edge that first samples the write, which falls 3T - dt to 4T - dt after the start of the cycle in which the kick is pushed (see Receive and sequencing)
+     - up to ``TX_CYCLE`` + 4 cycles, 12 at ``TX_CYCLE`` 8
+     - 10.7 ns
    * - second ``dac_clk`` synchronizer flop and the load of the DAC output register
      - 2 converter cycles
      - 16.0 ns
    * - total
      -
-     - 46.2 ns
+     - 47.1 ns
 
-The worst case is 46.2 ns against the limit of 64 ns, and the shortest case is 34 cycles (30.2 ns).
+With the crossing delays that the constraints allow (up to one core period on each receive crossing and 600 ps on each transmit crossing), the worst case is 47.1 ns against the limit of 64 ns.
+The shortest case is 34 cycles (30.2 ns) with no crossing delay, and no less than 29.6 ns with them, because only the delay of the transmit toggle, at most 600 ps, moves the sampling ``dac_clk`` edge earlier.
 For given converter phases the latency takes one value in that range.
 It keeps that value after every converter restart because every clock is locked to the ring RF.
 

@@ -92,7 +92,6 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 * The guard that keeps the shift sessions' hold repairs off functionally critical nets (`flow/pnr/func_guard.tcl`) lost the nets whose names the database escapes (`tap_data\[363\]`): 29 of 246 listed nets in the trim and 22 of 191 in the port ECO were not held. The trim's flavour round made up for it in this build (functional setup +28.3 ps after the trim). Commit 77e0aa9 reads the names as written; no run has used it.
 * The testbench's wait for `cfg_ack` to fall is written twice, in the common access task and in the host timing case (`duplicates` lists the pair); folding them waits for the next change of the bench, since the bench's checks take about an hour here.
 * Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
-* The lane latency table of the specification counts converter edges without the crossing delays. A cycle model of the RTL with those delays (written for the check, not kept in the repository) moved the worst case from 46.1 to about 47 ns and the shortest from 30.3 to about 29.8 ns, both within the 64 ns limit; `make check-latency` simulates the RTL without delays. The same model puts the sampling edge of the table's third row up to 12 core periods, not 11, after phase 0 at DAC phase + 4; the table's total agrees with the model.
 * Flat timing misses (pending row `flat-timing`). Setup and hold are met in every mode and corner (setup +2.3 ps at SS, hold +4.7 ps at FF), with the 600 ps transmit bounds in the flat constraints. The transition check fails in all six sessions: 34 of the top's own pins are over the kit's 320 ps limit at SS (worst 554.7 ps), 21 at TT and 17 at FF: 14 `scan_out` port buffers fed by the lanes' `scan_out` pins (worst `output332`, behind `u_lane_2`), 14 repeaters, a gate and five capture registers of the estimate queue. The top's own sign-off, which reads the lanes by their views, meets the limit on the same pins; why the views' output transitions are sharper than the lanes' output cells on the top's wires is not yet traced. Release 1.0 missed setup by 2.3 ps and had 572 pins over at SS, nearly all of them lane inputs, which the limit in the lane's views has removed; two repairs on the routed top had been set aside then (`runs/top-port-eco.rst`, `runs/top-slew-eco.rst`).
 * The read-back of the top's hand-off views (`make check-handoff`) fails in all six sessions. OpenSTA's `write_timing_model` sets the derates aside, so the views' setup and hold arcs leave out the level's own 5% OCV, and each clock-to-output arc is the latest arrival alone (up to 90.8 ps apart in shift at SS, 53.4 ps on hold). Ports bounded by `set_max_delay -ignore_clock_latency` cannot be carried by a Liberty view at all (up to 420.6 ps apart).
 * Still to do for the read-back: views whose check arcs carry the level's OCV, with early clock-to-output arcs for hold, and a clock buffer beside each lane's `core_clk` pin before the top's tree is built (the top's wire ahead of the pins is 75.6 and 59.1 ps at SS for lanes 0 and 3). The port ECO's shift session derates the lanes' arcs early by 0.92 to stand in for the views' missing OCV, a factor read from one flat path.
