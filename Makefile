@@ -260,7 +260,26 @@ $(TOP)/7_split.odb: $(TOP)/.stamp/split
 	$(call run,bbfb,7_split,NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_split.tcl)
 	@touch $@
 
-$(TOP)/.stamp/grid: $(TOP)/7_split.odb
+# The top's hold chains are recast as delay cells on the routed top
+# (flow/pnr/eco_hold.tcl), from a plan made on each mode and corner's slack,
+# and the result is timed again in each.
+$(TOP)/.stamp/hold: $(TOP)/7_split.odb flow/pnr/eco_hold.tcl flow/pnr/hold_slack.tcl flow/pnr/hold_slack.sh flow/pnr/hold_plan.py \
+    flow/pnr/setup.tcl flow/settings/bbfb.tcl flow/settings/bbfb_route.tcl flow/settings/bbfb_hold.tcl flow/constraints/bbfb_func.sdc \
+    flow/constraints/bbfb_shift.sdc flow/constraints/common.sdc $(LANE)/bbfb_lane_ss.lib $(LANE)/bbfb_lane_tt.lib $(LANE)/bbfb_lane_ff.lib FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_hold.odb: $(TOP)/.stamp/hold
+	$(call run,bbfb,7_hold_slack,flow/pnr/hold_slack.sh 7_split)
+	$(call run,bbfb,7_hold_plan,python3 flow/pnr/hold_plan.py flow/settings/bbfb_hold.tcl $(TOP)/reports 7_split $(TOP)/reports/7_hold_plan.txt)
+	$(call run,bbfb,7_hold,NUM_THREADS=$(route_threads_bbfb) $(OPENROAD) flow/pnr/eco_hold.tcl)
+	@touch $@
+
+# A recast that misses timing stops the flow here and keeps its database.
+$(TOP)/reports/7_hold_check.txt: $(TOP)/7_hold.odb
+	$(call run,bbfb,7_hold_check_slack,flow/pnr/hold_slack.sh 7_hold)
+	$(call run,bbfb,7_hold_check,python3 flow/pnr/hold_plan.py --check $(TOP)/reports 7_hold $@)
+
+$(TOP)/.stamp/grid: $(TOP)/7_hold.odb $(TOP)/reports/7_hold_check.txt
 
 # The top's grid over the lanes is thickened on the routed database; a lane copies its database.
 $(BUILD)/%/7_grid.odb: $(BUILD)/%/.stamp/grid

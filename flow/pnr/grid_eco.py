@@ -14,8 +14,8 @@ import odb
 
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
-# The top starts from its split ECO (flow/pnr/eco_split.tcl), a lane from its trim.
-source = os.path.join(build_dir, "7_split.odb" if level == "bbfb" else "7_trim.odb")
+# The top starts from its hold recast (flow/pnr/eco_hold.tcl), a lane from its trim.
+source = os.path.join(build_dir, "7_hold.odb" if level == "bbfb" else "7_trim.odb")
 target = os.path.join(build_dir, "7_grid.odb")
 
 if level != "bbfb":
