@@ -9,7 +9,6 @@ delay keeps the chain's hold slack at the margin at every corner in both
 modes and whose extra delay, if any, stays inside its setup slack.
 """
 
-import ast
 import itertools
 import math
 import os
@@ -32,7 +31,7 @@ def read_settings(path):
         if match:
             value = match.group(2)
             settings[match.group(1)] = value.strip("{}").split() if value.startswith("{") else value
-    for key in ("hold_recast_cells", "hold_recast_margin", "hold_recast_lane_margin", "hold_recast_setup_margin"):
+    for key in ("hold_recast_cells", "hold_recast_margin", "hold_recast_boundary_margin", "hold_recast_setup_margin"):
         if key not in settings:
             fail(f"{path} sets no {key}")
     return settings
@@ -98,10 +97,10 @@ def read_report(path):
             continue
         words = tcl_list(line)
         if words[0] == "cell" and len(words) == 11:
-            name, master, hold, setup, early, late, lane, source, loads, upstream = words[1:]
+            name, master, hold, setup, early, late, boundary, source, loads, upstream = words[1:]
             cells[name] = {
                 "master": master, "hold": float(hold), "setup": float(setup),
-                "early": float(early), "late": float(late), "lane": lane == "1", "from": source,
+                "early": float(early), "late": float(late), "boundary": boundary == "1", "from": source,
                 "loads": tcl_list(loads), "upstream": tcl_list(upstream),
             }
         elif words[0] == "trial":
@@ -148,7 +147,7 @@ def main():
     settings = read_settings(settings_path)
     recast = settings["hold_recast_cells"]
     margin = float(settings["hold_recast_margin"])
-    lane_margin = float(settings["hold_recast_lane_margin"])
+    boundary_margin = float(settings["hold_recast_boundary_margin"])
     setup_margin = float(settings["hold_recast_setup_margin"])
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     areas = cell_areas(lef_dir, recast + [BUFFER])
@@ -241,7 +240,7 @@ def main():
     before_area = after_area = 0.0
     kept_cells = 0
     unconstrained = 0
-    lane_chains = 0
+    boundary_chains = 0
     counts = {}
     for index, chain in enumerate(chains):
         share = shares[index]
@@ -260,9 +259,9 @@ def main():
         late = {c: [reports["func", c][n]["late"] for n in chain] for c in CORNERS}
         base_early = {c: sum(early[c]) / len(chain) for c in CORNERS}
         base_late = {c: sum(late[c]) / len(chain) for c in CORNERS}
-        lane = any(reports[key][name]["lane"] for key in reports for name in chain)
-        lane_chains += lane
-        kept = lane_margin if lane else margin
+        boundary = any(reports[key][name]["boundary"] for key in reports for name in chain)
+        boundary_chains += boundary
+        kept = boundary_margin if boundary else margin
         # a chain already under its margin takes the whole shortfall
         need = {c: sum(early[c]) - (hold[c] - kept) / (share if hold[c] > kept else 1) for c in CORNERS}
         allow = {c: sum(late[c]) + max(0.0, setup[c] - setup_margin) / share for c in CORNERS}
@@ -295,8 +294,8 @@ def main():
                       f"({shared} sharing a path with another, {len(wide)} with a cone too large to walk), "
                       f"{branched} branched chains and {left_out} cells in them kept, {unconstrained} unconstrained chains kept\n")
         channel.write(f"# chain cells {sum(len(c) for c in chains)} -> {kept_cells}, "
-                      f"area {before_area:.2f} -> {after_area:.2f} um2, margin {margin} ps ({lane_margin} ps on {lane_chains} chains "
-                      f"through a lane), setup margin {setup_margin} ps\n")
+                      f"area {before_area:.2f} -> {after_area:.2f} um2, margin {margin} ps ({boundary_margin} ps on {boundary_chains} chains "
+                      f"from or to a port or a lane), setup margin {setup_margin} ps\n")
         channel.write("# ratios " + " ".join(f"{k}:{c}:{ratios[k, c][0]:.3f}/{ratios[k, c][1]:.3f}"
                                              for k in recast for c in CORNERS) + "\n")
         channel.write("# cells " + " ".join(f"{k}:{v}" for k, v in sorted(counts.items())) + "\n")

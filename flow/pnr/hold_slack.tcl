@@ -17,15 +17,32 @@ rename read_liberty read_liberty_scene
 proc read_liberty {file} "read_liberty_scene -corner $corner \$file"
 read_libraries $corner
 set ::clock_tree_built 1
-read_sdc $constraints_dir/${level}_$mode.sdc
-read_spef -corner $corner $build_dir/$source.spef
 
 # With the shift enable held at 1 the timer passes no clock through the
-# clock gates, so their registers are timed here with it free, as the
-# ECO's shift session repaired them.
+# clock gates, so in shift the constraints are read with it free. Their
+# registers are then timed, and counted in the mean clock arrival that the
+# port budgets take, which gives sign-off's reference register: held, the
+# shift inputs' reference was 26 ps later at FF on the split top.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  rename set_case_analysis set_case_analysis_held
+  proc set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      if {[get_full_name $object] ne "scan_en"} {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept] > 0} {
+      set_case_analysis_held $value $kept
+    }
+  }
 }
+read_sdc $constraints_dir/${level}_$mode.sdc
+if {$mode eq "shift"} {
+  rename set_case_analysis {}
+  rename set_case_analysis_held set_case_analysis
+}
+read_spef -corner $corner $build_dir/$source.spef
 
 proc slack {pin side} {
   set value [get_property $pin slack_$side]
@@ -55,6 +72,11 @@ if {[llength $hold_insts] == 0} {
   error "hold_slack: no hold-repair cell in $source"
 }
 
+proc stops {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [$master getName]]}
+}
+
 # Hold cells ahead of each cell through logic, up to the launching
 # registers: a path can pass two chains that a gate or an input buffer
 # parts, and those chains share its slack.
@@ -79,8 +101,7 @@ proc upstream_hold {inst} {
           continue
         }
       }
-      set master [$source getMaster]
-      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [$master getName]]} continue
+      if {[stops $source]} continue
       lappend queue $source
     }
   }
@@ -90,6 +111,57 @@ proc upstream_hold {inst} {
   }
   return $found
 }
+
+# Cells that a port or a lane reaches through logic, forward from the
+# top's inputs and the lanes' outputs and back from the top's outputs and
+# the lanes' inputs. Sign-off extracts its own parasitics and picks its own
+# reference register for the port budgets, a few ps away from this
+# session's, so chains on these paths keep a wider margin.
+proc cone {nets direction} {
+  set found {}
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {[stops $inst] || [dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set forward_nets {}
+set backward_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend forward_nets [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend backward_nets [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_lane_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend forward_nets [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      lappend backward_nets [$iterm getNet]
+    }
+  }
+}
+set boundary_cells [dict merge [cone $forward_nets forward] [cone $backward_nets backward]]
 
 set channel [open $out_file w]
 puts $channel "# hold_slack.tcl on $source, $mode at $corner: worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
@@ -115,15 +187,8 @@ foreach inst $hold_insts {
   foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
     lappend loads port:[$bterm getName]
   }
-  # whether a lane launches or captures a path through the cell
-  set lane 0
-  foreach path [find_timing_paths -through $y -path_delay min -group_path_count 20 -endpoint_path_count 1] {
-    if {[string match u_lane_* [get_full_name [get_property $path startpoint]]] || [string match u_lane_* [get_full_name [get_property $path endpoint]]]} {
-      set lane 1
-      break
-    }
-  }
-  puts $channel [list cell [$inst getName] [[$inst getMaster] getName] [slack $y min] [slack $y max] $early $late $lane $from $loads \
+  set boundary [expr {[dict exists $boundary_cells [$inst getName]]}]
+  puts $channel [list cell [$inst getName] [[$inst getMaster] getName] [slack $y min] [slack $y max] $early $late $boundary $from $loads \
     [upstream_hold $inst]]
 }
 

@@ -9,7 +9,8 @@ set hold_recast_margin 5.0
 # setup slack kept where a chain gets slower, in ps
 set hold_recast_setup_margin 10.0
 
-# hold slack kept on chains whose paths start or end in a lane, in ps, as
-# the shift port budgets are repaired, because the lanes' views are read
-# instead of their netlists
-set hold_recast_lane_margin 15.0
+# hold slack kept on chains whose paths start or end at a port of the top
+# or in a lane, in ps, as the ECO repairs the shift port budgets. Sign-off
+# picks its own reference register for the port budgets on its own
+# extraction, and read a shift input 8 ps tighter than the flow at FF.
+set hold_recast_boundary_margin 15.0
