@@ -8,9 +8,9 @@ The limits that the figures below are held to are the specification's (section B
 
 Every figure on this page comes from the runs below, on the block of the current sources: the register port samples its inputs on the rising edge of ``cfg_clk``, and the transmit crossings are bounded to 600 ps each way.
 The lane was built by the flow of commit a846118 and signed off at that commit.
-The top was built on the lane's views by the flow of commit b15416d to its threshold swap and by the flow of commit df22e44 from its trim on (trim, port ECO, split ECO, grid ECO), and was signed off at commit df22e44 after the lane; the flat timing, level shares, hand-off views and read-back were run on the two sign-off databases at the same commit.
+The top was built on the lane's views by the flow of commit b15416d to its threshold swap, by the flow of commit df22e44 from its trim to its split ECO (trim, port ECO, split ECO), and by the flow of commit 7c15437 from its hold recast on (hold recast, grid ECO), and was signed off at commit 7c15437 after the lane; the flat timing, level shares, hand-off views and read-back were run on the two sign-off databases at the same commit.
 The power and IR run of the top alone was not made again, and its row names release 1.0's top, whose register port took its command from the pins.
-The GDS hashes are lane ``df169d07`` and top ``74a05144``.
+The GDS hashes are lane ``df169d07`` and top ``9e8b5857``.
 
 ===================== ===================================================================================
 run                   what it is
@@ -63,12 +63,12 @@ These are estimates, because every level's worst slack is taken over paths throu
 ======== ====== ========== ========== ========== ========== ========== ==========
 mode     corner lane setup lane hold  top setup  top hold   flat setup flat hold
 ======== ====== ========== ========== ========== ========== ========== ==========
-func     SS     +16.8      +29.0      +28.0      +25.6      +2.3       +25.6
-func     TT     +119.5     +16.4      +208.0     +13.2      +177.1     +13.2
-func     FF     +147.9     +5.5       +285.9     +4.7       +270.9     +4.7
-shift    SS     +2185.4    +29.0      +3124.1    +25.6      +2161.5    +25.6
-shift    TT     +2233.6    +16.4      +3386.1    +13.2      +2204.1    +13.2
-shift    FF     +2260.4    +5.5       +3532.5    +4.7       +2231.2    +4.7
+func     SS     +16.8      +29.0      +26.1      +17.9      +2.8       +17.9
+func     TT     +119.5     +16.4      +204.3     +11.1      +176.6     +11.1
+func     FF     +147.9     +5.5       +283.9     +2.9       +270.4     +2.9
+shift    SS     +2185.4    +29.0      +3150.7    +17.9      +2161.5    +17.9
+shift    TT     +2233.6    +16.4      +3405.2    +11.1      +2204.1    +11.1
+shift    FF     +2260.4    +5.5       +3547.8    +2.9       +2231.2    +2.9
 ======== ====== ========== ========== ========== ========== ========== ==========
 
 The flat run counts the block's port budgets from the same registers as the top's sign-off, and its constraints hold the 600 ps transmit bounds of each lane.
@@ -79,11 +79,11 @@ No lane input pin is over the limit. The top's own sign-off, which reads the lan
 level                         hold-repair cells   SLVT cells   run
 ============================= =================== ============ ==============
 ``bbfb_lane``                 5.06% (3,241)       6.08%        level shares
-``bbfb``                      10.75% (3,669)      9.31%        level shares
-block (top and four lanes)    5.72% (16,633)      6.42%        level shares
+``bbfb``                      5.38% (1,773)       10.45%       level shares
+block (top and four lanes)    5.09% (14,737)      6.50%        level shares
 ============================= =================== ============ ==============
 
-The hold-repair share is of standard-cell area, and the SLVT share is of cells. The top's share is over the specification's 10%.
+The hold-repair share is of standard-cell area, and the SLVT share is of cells.
 
 Clocks
 ------
@@ -208,15 +208,15 @@ Every port is present in both, but the views read the ports better than flat tim
 ====== ====== ==================== ==================== ====================
 mode   corner worst setup (ps)     worst hold (ps)      ports over 10 ps
 ====== ====== ==================== ==================== ====================
-func   SS     420.6 (core_rst_n)   33.8 (est_ready)     265 of 588
-func   TT     339.3 (core_rst_n)   22.7 (est_ready)     177 of 588
-func   FF     295.3 (core_rst_n)   16.8 (est_ready)     149 of 588
-shift  SS     90.8 (scan_in[37])   53.4 (scan_in[6])    609 of 802
-shift  TT     67.5 (scan_in[10])   39.3 (scan_in[6])    585 of 802
-shift  FF     53.3 (scan_in[37])   31.4 (scan_in[6])    502 of 802
+func   SS     420.6 (core_rst_n)   34.1 (est_ready)     243 of 588
+func   TT     339.4 (core_rst_n)   22.9 (est_ready)     182 of 588
+func   FF     295.4 (core_rst_n)   17.1 (est_ready)     149 of 588
+shift  SS     105.8 (scan_in[34])  54.6 (scan_in[0])    609 of 802
+shift  TT     68.0 (scan_in[34])   39.2 (scan_in[0])    585 of 802
+shift  FF     53.3 (scan_in[37])   30.7 (scan_in[0])    502 of 802
 ====== ====== ==================== ==================== ====================
 
-The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the scan inputs, clocked in shift, setup differs by up to 90.8 ps at SS.
+The largest setup figures are on ports that the SDC bounds with ``set_max_delay -ignore_clock_latency`` (the resets and the register port's inputs), which a Liberty view cannot carry; on the scan inputs, clocked in shift, setup differs by up to 105.8 ps at SS.
 The views are written by OpenSTA's ``write_timing_model``, which sets the derates aside, so their setup and hold arcs leave out the block's own 5% OCV, and each clock-to-output arc is the latest arrival alone.
 
 Estimates

@@ -218,3 +218,5 @@ sign-off                             +1.6 ps                 +28.0 ps
 ==================================== =========== =========== ===========
 
 The lane's figures did not move (setup +16.8 ps, hold +5.5 ps at sign-off in both passes).
+
+The top's hold chains were recast as delay cells after this pass, which brought its hold-repair share under the limit (``runs/top-hold-recast.rst``).

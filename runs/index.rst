@@ -62,9 +62,13 @@ fourth pass,     bbfb       7_trim      +28.3    0        +5.1                  
 guarded trim                                     (FF)
 fourth pass,     bbfb       8_final     +28.0    0        +4.7      0         0     2487.0            fourth pass
 split, sign-off
+hold recast,     bbfb       8_final     +26.4    0        -2.9      0         0     2345.7            top hold recast
+first sign-off                                   (shift FF)
+hold recast,     bbfb       8_final     +26.1    0        +2.9      0         0     2345.7            top hold recast
+sign-off
 ================ ========== =========== ======== ======== ========= ========= ===== ================= ===========================
 
-The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, the top port ECO, the release run from a fresh clone, the top slew ECO and the fourth pass, beside this page.
+The records are the first synthesis, the trial placement, the first routed lane, the lane closure, the top clock tree, the top's first, second and third passes, the boundary timing and release run, the top port ECO, the release run from a fresh clone, the top slew ECO, the fourth pass and the top hold recast, beside this page.
 The release run signed off the third-pass databases again at commit 204e0c8: the lane gives SIGNOFF PASS and the top failed only its IR drop (3.29% against 2.0%). The grid ECO of commit 350223f added M7 and M8 straps over the lanes, and the top then passed every check with a drop of 1.45%.
 The second pass's hold figures are functional; shift hold was -83.1 ps at FF after the route and -24.7 ps at SS after the trim, and that run's DRC count is the sign-off deck's, which found nothing to judge beyond the classes that stock blocks break.
 The top's tree row is the placement estimate after its repair, at commit 3f61c8e.
@@ -72,3 +76,4 @@ The routed top rows are sign-off's figures (its setup and functional hold equal 
 The release run from a fresh clone (commit 2410615) signed off both levels again under the release bars on the same databases, whose GDS had been streamed anew without dates.
 The slew ECO row is the top's sign-off on the session's database (setup at SS, stopped after its timing and electrical checks had failed on 14 slew misses); its hold figure is the session's extracted figure at FF.
 The fourth pass's top rows are the flow's own summaries (the tree's after its repair with placement parasitics, the ECO's, swap's and guarded trim's extracted), apart from its sign-off row, which is the top's sign-off after the split ECO at commit df22e44.
+The hold recast rows are the top's sign-off runs on the recast databases, the first with the planner's port reference of the flow's sessions (commit 7f01de1), the second with sign-off's (commit 7c15437).
