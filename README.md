@@ -88,6 +88,7 @@ Figures that include an SRAM path rest on the typical-only SRAM models with a 10
 ### Open items
 
 * The guard that keeps the shift sessions' hold repairs off functionally critical nets (`flow/pnr/func_guard.tcl`) loses the nets whose names the database escapes (`tap_data\[363\]`): 29 of 246 listed nets in the trim and 22 of 191 in the port ECO were not held. The trim's flavour round made up for it in this build (functional setup +28.3 ps after the trim). A reader that keeps the names as written changes the trim's inputs and would run the trim and every later stage of the top again (about three hours), so it waits for the next pass of the top.
+* The routed top's hold repairs (the ECO's, the trim's and the port ECO's) still build chains of BUFx2, and the hold recast replaces them with delay cells afterwards (`runs/top-hold-recast.rst`); having the repairs use the delay cells, with the shift constraints read with `scan_en` free, waits for the next full pass of the top. The recast left the top's worst hold at +2.9 ps at FF (+4.7 ps before), on a shift link whose one buffer it dropped: the plan counts each chain by its cells' own arc delays and not the load that a dropped cell moves onto the register ahead of it.
 * The testbench's wait for `cfg_ack` to fall is written twice, in the common access task and in the host timing case (`duplicates` lists the pair); folding them waits for the next change of the bench, since the bench's checks take about an hour here.
 * Most register accesses of the testbench drive all four register port inputs at once, on the falling edge of `cfg_clk`; only the regs run's host timing case settles them apart within the 9 ns budget.
 * Flat timing misses (pending row `flat-timing`). Setup and hold are met in every mode and corner (setup +2.8 ps at SS, hold +2.9 ps at FF), with the 600 ps transmit bounds in the flat constraints. The transition check fails in all six sessions: 34 of the top's own pins are over the kit's 320 ps limit at SS (worst 554.7 ps), 21 at TT and 17 at FF: 14 `scan_out` port buffers fed by the lanes' `scan_out` pins (worst `output332`, behind `u_lane_2`), 14 repeaters, a gate and five capture registers of the estimate queue. The top's own sign-off, which reads the lanes by their views, meets the limit on the same pins; why the views' output transitions are sharper than the lanes' output cells on the top's wires is not yet traced. Release 1.0 missed setup by 2.3 ps and had 572 pins over at SS, nearly all of them lane inputs, which the limit in the lane's views has removed; two repairs on the routed top had been set aside then (`runs/top-port-eco.rst`, `runs/top-slew-eco.rst`).
